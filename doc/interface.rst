@@ -1,0 +1,281 @@
+==============================
+Megaclite-FEC interface
+==============================
+
+This document gives what is seen at the ports and registers of ``megaclite_fec``. The
+decoding itself, the status fields and the block timing are defined in the specification
+(*Megaclite-FEC decoder slice*). Times are in cycles of the clock named.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 830.08 MHz; 800 MHz test clock in test modes
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a beat is present
+   * - ``in_start``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the beat is the first of a block
+   * - ``in_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - one 8 x 8 tile
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a beat is present
+   * - ``out_start``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the beat is the first of a block
+   * - ``out_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - one corrected tile
+   * - ``out_status``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - the block's status word, on every beat of the block, 0 between blocks
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - south
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - south
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - read data, 0 outside a read's last cycle
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - transfer end and error
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - shift enable, held by the tester
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - group clock of each chain
+     - south
+     - scan chain k ends; chain k belongs to shift group k / 8
+   * - ``test_mode``, ``bist_en``
+     - in
+     - 1
+     - static
+     - south
+     - mode selects
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - memory BIST result, read after ``bist_done`` rises
+
+Input stream
+============
+
+A beat is taken at every rising edge of ``clk`` where ``in_valid`` is high. A beat with
+``in_start`` high begins a block; the next 1,023 beats complete it. There is no
+backpressure. In normal operation beats arrive on every cycle, and a new block's first beat
+follows the last beat of the previous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``in_start`` while a block is filling
+     - the unfinished block is abandoned and never output; the new block takes its slot; one input error
+   * - beat without ``in_start`` while no block is filling
+     - dropped; one input error
+   * - ``in_valid`` low during a block
+     - no beat; the fill continues later, and decoding starts later, so the block has a shorter issue window
+   * - block not complete when its fill closes (cycle 1,968 after its first beat)
+     - not decoded, output at its normal time with the incomplete status bit; unwritten words leave as zeros; its late beats are dropped, one input error for the block
+   * - ``in_valid`` high during core reset
+     - ignored
+   * - ``in_start`` and ``in_valid`` in the first cycle after the core reset ends
+     - taken as the first beat of a block
+
+``in_start`` is ignored while ``in_valid`` is low.
+
+Output stream
+=============
+
+The first beat of a block leaves exactly 2,056 cycles after its first input beat, with
+``out_start`` high, and its 1,024 beats follow on consecutive cycles with ``out_valid`` high
+and the block's status word on ``out_status``. Between blocks ``out_valid``, ``out_start``,
+``out_data`` and ``out_status`` are 0. Blocks leave in the order in which they came in.
+
+Registers
+=========
+
+The registers are 32 bits wide, on word addresses. The APB slave takes a transfer in the
+usual two phases. Registers of the APB domain answer in the access phase with ``apb_pready``
+high. Registers of the core domain are fetched across the clock crossing, and
+``apb_pready`` stays low until the value is in (about eight ``pclk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x4D46_0100
+     - design identification
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - APB
+     - 0x0000_0033
+     - bits 2:0 stall rows K, bits 6:4 stall columns L (0 to 4; a larger value is stored as 4); others read 0
+   * - 0x008
+     - ``STATE``
+     - RO
+     - APB
+     - 0
+     - bit 0: the core is out of reset; bit 1: ``CONFIG`` has reached the core
+   * - 0x010
+     - ``BLOCKS``
+     - RO
+     - core
+     - 0
+     - blocks output
+   * - 0x014
+     - ``FAILED``
+     - RO
+     - core
+     - 0
+     - blocks output without the success bit
+   * - 0x018
+     - ``FLIPS``
+     - RO
+     - core
+     - 0
+     - flips applied, summed over output blocks from their status (saturating)
+   * - 0x01C
+     - ``INPUT_ERRORS``
+     - RO
+     - core
+     - 0
+     - input errors
+   * - 0x020
+     - ``LAST_STATUS``
+     - RO
+     - core
+     - 0
+     - status word of the last block output
+   * - 0x024
+     - ``CLEAR``
+     - WO
+     - core
+     -
+     - writing 1 to bit 0 clears the four counters; reads 0
+
+Counters saturate at 0xFFFF_FFFF. Every counter changes on the core clock when a block's
+first beat leaves (``BLOCKS``, ``FAILED``, ``FLIPS``, ``LAST_STATUS``) or when an input
+error is found.
+
+Access rules:
+
+* A read or write of an address outside the map, a write to a read-only register, and any
+  access to a core-domain register while the core is in reset end with ``apb_pslverr`` high
+  and change nothing. Reads that end in an error return 0.
+* A new ``CONFIG`` reaches the core within about ten core cycles and 4 ``pclk`` cycles, and
+  the core takes it when a block starts decoding. A block that is already decoding keeps the
+  values it started with.
+* A ``CLEAR`` in the same core cycle as a counter event: the clear wins, and the event is not
+  counted.
+* A read of a counter in the same core cycle as a counter event returns the value before
+  the event.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - APB domain
+   * - ``rst_n`` alone
+     - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does as soon as the core leaves reset
+     - keeps running; core-domain registers answer with ``apb_pslverr`` while the core is in reset; ``STATE`` bit 0 falls
+   * - ``presetn`` alone
+     - keeps decoding with the configuration it has
+     - registers return to their reset values; ``apb_pready`` is low while in reset; after reset the default ``CONFIG`` is sent to the core

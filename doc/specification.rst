@@ -1,0 +1,371 @@
+=====================================
+Megaclite-FEC decoder slice
+=====================================
+
+Megaclite-FEC decodes one 53.125 Gb/s stream of a hard-decision product code in the
+short-reach optical DSP, which places sixteen copies of the slice. It is one flat hardened
+block, ``megaclite_fec``, in ASAP7, clocked at 830.08 MHz (53.125 Gb/s divided by the 64-bit
+input width, a period of 1.2047 ns). This document is the specification that the RTL, the
+reference model in ``model/`` and the testbench are written against. The ports, registers
+and the behaviour seen at them are in the interface document (*Megaclite-FEC interface*).
+
+Code
+====
+
+A block is 256 x 256 bits. Bit (r, c) lies in row r and column c. Every row and every
+column is a codeword of the extended BCH(256,239) code, which corrects two errors.
+
+The field is GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and
+alpha is the class of x. Codeword position j in 0..254 is the element alpha^j. Position 255
+is the overall parity bit. In a row codeword the position of bit (r, c) is c, and in a
+column codeword it is r.
+
+A syndrome has 17 bits, packed as ``{p, S3, S1}`` (p in bit 16, S3 in bits 15:8, S1 in bits
+7:0). Flipping the bit at position i changes the syndrome by the parity-check column H(i):
+
+* H(i) = ``{1, alpha^(3i), alpha^i}`` for i below 255,
+* H(255) = ``{1, 0, 0}``.
+
+The parity position is the exception to watch for. Taking (alpha^i, alpha^3i, 1) at i = 255
+gives (1, 1, 1), which is position 0, so a single error at (255, 7) would look like a
+two-error pattern in column 7. One generated table (``model/gf.py``, emitted as
+``rtl/fec_gf_pkg.sv`` by ``scripts/gen_gf_pkg.py``) serves the front end, the update network
+and the model.
+
+Bounded-distance decoding
+-------------------------
+
+Each engine decodes a syndrome (S1, S3, p) in closed form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Result
+   * - S1 = 0, S3 = 0, p = 0
+     - nothing to do (never issued)
+   * - S1 = 0, S3 = 0, p = 1
+     - one flip at position 255
+   * - S1 != 0, S3 = S1^3, p = 1
+     - one flip at log(S1)
+   * - S1 != 0, S3 = S1^3, p = 0
+     - two flips, log(S1) and 255
+   * - S1 != 0, S3 != S1^3, p = 0, Tr(c) = 0 with c = (S3 + S1^3) / S1^3
+     - two flips at log(S1 y) and log(S1 (y + 1)), where y is a root of y^2 + y = c
+   * - anything else
+     - failure (no flip)
+
+The two positions of a two-flip result are always different, and the order in which they
+are reported does not matter.
+
+Iterative decoding
+------------------
+
+Decoding alternates half-iterations over rows (even half-iterations, starting with 0) and
+over columns (odd ones). The dimension being decoded is the *active* one and the other is
+the *cross* dimension. Every codeword x carries three marks besides its syndrome:
+*decoded* (zeroed by its own accepted decode), *conflict* (a decode was rejected on it since)
+and *demoted*. All marks are clear when decoding of a block starts.
+
+At the start of every half-iteration, with the engines and the update queues empty, the
+decoder freezes its state:
+
+1. In both dimensions every codeword with *decoded* and *conflict* set becomes *demoted*
+   and loses *decoded*. Every *conflict* mark is then cleared.
+2. The active flags A(x) are taken: A(x) = 1 where the active codeword's syndrome is
+   nonzero.
+3. The protect marks P(j) of the cross dimension are taken: P(j) = 1 where the cross
+   codeword's syndrome is zero and it is not *demoted*.
+
+Every active codeword with A(x) = 1 is then decoded once, in increasing index order, from
+its syndrome as frozen (the active syndromes do not change during a half-iteration, since
+every update goes to the cross dimension). A result is handled as follows.
+
+* Failure: nothing changes.
+* *Rejected*, when any flip position j has P(j) = 1: the decode is dropped and every such
+  cross codeword j gets *conflict*.
+* *Accepted* otherwise: the active syndrome becomes zero, x gets *decoded* and loses
+  *demoted*, each flipped bit is inverted in the block, and each flip at position j adds
+  H(x) to the syndrome of cross codeword j.
+
+Because A and P are frozen, the outcome of a half-iteration does not depend on the order
+of its decodes. A codeword that a miscorrection has zeroed keeps protecting only until it
+draws a conflict, after which it is demoted at the next half-iteration and the other
+dimension can repair its bits (the anchor rule with a conflict threshold of one). Without the
+demotion a row with four errors that miscorrects to a weight-six word blocks every column
+repair, and the stall step cannot help, since no row is left nonzero.
+
+After a half-iteration, in this order:
+
+1. If every syndrome of both dimensions is zero, decoding ends with success.
+2. If the half-iteration accepted no decode, the stall step is tried. With R the nonzero
+   rows and C the nonzero columns, it applies when 1 <= |R| <= K and 1 <= |C| <= L, where K
+   and L are the stall limits (``CONFIG`` register, 0 to 4, default 3 and 3; 0 disables the
+   step). It inverts every bit (r, c) of R x C, adds H(c) to each row r and H(r) to each
+   column c of the intersection, and counts one stall step. No mark changes. If every
+   syndrome is then zero, decoding ends with success.
+3. If neither this half-iteration nor the previous one accepted a decode or made a stall
+   step, decoding ends without success (no progress).
+4. If 4 x ENGINES half-iterations have been made, decoding ends (the limit).
+5. Otherwise the next half-iteration starts.
+
+Success means that every syndrome is zero when decoding ends.
+
+Block timing and the issue window
+---------------------------------
+
+Cycle 0 of a block is the cycle in which its first beat is sampled. Its first output beat
+is sampled by the receiver exactly 2,056 cycles later, and its 1,024 output beats follow on
+consecutive cycles, whatever the error count.
+
+Decoding starts a fixed number of cycles after the last input beat, when the last column
+update has been written. Decode issue stops at cycle ``ISSUE_STOP`` (1,968), chosen so that
+all flips still in the engines and queues are written before the drain reads the buffer and
+all syndrome updates are written before cycle 2,048, when the syndrome set passes to the
+next block's fill. The derivation is in `Issue, queues and flow control`_.
+
+When the window closes while decoding has not ended by one of the rules above, the block
+ends *cut*. Every decode already issued is completed. Status then records the number of
+half-iterations started and the cut index, which is the index of the first active codeword
+of the last half-iteration that was not issued (256 if all were). The model reproduces a cut
+block from these two numbers: the last half-iteration decodes only active codewords below
+the cut index, and no stall step follows it unless the status counts one more. When the
+window closes exactly between steps, the half-iteration count and the stall count say where.
+
+Data flow
+=========
+
+A block arrives as 1,024 tiles of 8 x 8 bits, one per valid beat. Tiles come in 16 stripes
+of two tile rows. Beat b carries tile (tr, tc) with
+
+* p = b / 64 (the stripe), tc = (b mod 64) / 2, tr = 2p + (b mod 2).
+
+Bit ``in_data[8 rr + cc]`` is block bit (8 tr + rr, 8 tc + cc). The output leaves in the same
+order with the same bit map.
+
+Memories
+--------
+
+The data buffers are six 256 x 128 single-port macros (fakeram_256x128), two to a buffer,
+three buffers (filling, decoding and draining rotate). A word holds two vertically
+adjacent tiles, (2p, tc) in bits 63:0 and (2p+1, tc) in bits 127:64. Stripe p lies in macro
+p mod 2 of its buffer, at address 32 (p / 2) + tc. Bit (r, c) is bit
+64 ((r / 8) mod 2) + 8 (r mod 8) + (c mod 8) of its word.
+
+Alternating stripes matters twice. Flips of a row half-iteration then move between the two
+macros every 16 rows rather than all landing in one, and the fill of a new block (stripe 0,
+macro 0) never meets the drain of the old one (stripe 15, macro 1) in one macro.
+
+The syndromes are kept in eight 64 x 64 two-port macros with a bit write mask
+(fakeregfile_64x64), four to a set, two sets (filling and decoding). Macro q of a set holds
+the rows and columns whose index is q modulo 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - Macro
+     - Word
+     - Bits
+   * - column c
+     - c mod 4
+     - c / 8 (0 to 31)
+     - 16:0 when c mod 8 < 4, else 48:32
+   * - row r
+     - r mod 4
+     - 32 + r / 8 (32 to 63)
+     - 16:0 when r mod 8 < 4, else 48:32
+
+A clear flag means a zero syndrome whatever the word holds, so an accepted decode clears
+its flag and writes nothing. The update network reads a word as zero where its flag is
+clear.
+
+Read data appears one cycle after the read address. A read of a word in the cycle that it
+is written returns the old contents, and the logic forwards around it.
+
+Front end
+---------
+
+The front end registers the input, computes each tile's eight row and eight column partial
+syndromes, and writes the tiles to the filling buffer, one word every two beats. The two
+tiles of a stripe and tile column cover columns 8 tc to 8 tc + 7, which are word tc of all
+four macros, so every two beats the front end makes exactly one column read-modify-write in
+each macro of the filling set (a plain write for stripe 0). Row syndromes of a stripe are
+summed in registers and written as two words per macro in the free write slots of the next
+stripe. The front end keeps the flags of the filling set, setting each from the value it
+writes last.
+
+Decode core
+-----------
+
+The scheduler holds the flags and marks of the decoding set, freezes them at each
+half-iteration, and issues up to ENGINES nonzero syndromes of the active dimension per cycle
+in increasing index order. Each pick reads its word from the syndrome macro of its index.
+A second pick that falls in the macro of the first, in another word, waits a cycle, while a
+pick in the same word shares the first pick's read. Issue reads have priority over the
+update network's reads.
+
+A BDD engine is pipelined to accept one codeword per cycle. It computes the flip positions,
+looks them up in the frozen protect marks and returns accept, reject with the positions that
+caused it, or failure.
+
+The update network takes each accepted flip at position j of codeword x and adds H(x) to
+cross codeword j by read-modify-write, through one queue per syndrome macro. Updates to a
+word already waiting in a queue are merged into that entry, and an update whose word is in
+the read-modify-write pipeline takes the value being written. It sets the cross flag from
+the value it writes and passes the flip to the output.
+
+Issue, queues and flow control
+------------------------------
+
+Each syndrome macro has one read port, shared by issue and by update reads. At 4e-3 the first
+half-iteration asks for about 4.3 reads a cycle against four ports, so issue runs at about
+4 / (1 + u) codewords a cycle, where u is the number of cross updates per decode. Each macro
+has an update queue of 32 entries.
+
+Each flip is applied to the decoding buffer by a read and a write of a single-port macro,
+two cycles, through a flip queue of 32 entries in front of each of the buffer's two macros.
+
+The scheduler counts every flip and update that an issued decode may still produce (two
+of each) against every queue that it may reach, and issues only while all of them fit. An
+overflow is therefore impossible, and the RTL asserts it.
+
+After issue stops, a full flip queue empties in 64 cycles and the engines in less than 16,
+so the flips are written by cycle 2,048 with ``ISSUE_STOP`` at 1,968. The update queues empty
+faster, since every read port is then free.
+
+Output
+------
+
+The output applies flips by read-modify-write of the decoding buffer and, from the block's
+drain time, reads one word every two beats and sends its two tiles. Each output beat carries
+the block's status word on ``out_status``.
+
+Status word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - success: every syndrome was zero when decoding ended
+   * - 1
+     - cut: the issue window ended decoding
+   * - 2
+     - incomplete: the block had fewer than 1,024 beats when its fill closed
+   * - 3
+     - no progress: decoding ended by rule 3
+   * - 7:4
+     - half-iterations started (0 to 12)
+   * - 10:8
+     - stall steps (saturating at 7)
+   * - 19:11
+     - cut index (0 to 256; 256 when not cut)
+   * - 31:20
+     - flips applied, decodes and stall steps together (saturating at 4,095)
+
+Blocks, slots and the sequencer
+===============================
+
+A block starts with a beat that has ``in_start`` set. It takes the next buffer (block k in
+buffer k mod 3) and syndrome set (k mod 2). The fill counts beats, not cycles; the output
+time counts cycles from the first beat. Decoding starts once the last beat is in, so gaps in
+``in_valid`` shorten the issue window.
+
+* A beat with ``in_start`` during the fill of an unfinished block restarts that block in
+  the same slot. The abandoned block is never output.
+* A beat without ``in_start`` when no block is filling is dropped.
+* The fill of a block closes at ``ISSUE_STOP``. If it is not complete by then, the block is
+  not decoded, later beats of it are dropped, and it is output at cycle 2,056 with the
+  incomplete bit set. Its words that were not written leave as zeros (a word is written when
+  both its tiles are in).
+
+Each of these events counts one input error (``INPUT_ERRORS``). Since a block leaves either
+complete or cut at ``ISSUE_STOP``, block starts that are output lie at least 1,024 cycles
+apart, and three buffers and two syndrome sets are enough.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional
+     - Test modes
+   * - ``clk``
+     - port
+     - 830.08 MHz (1.2047 ns)
+     - 800 MHz (1.25 ns)
+   * - ``pclk``
+     - port
+     - 100 MHz, asynchronous
+     - not used, the APB domain takes group 3
+   * - ``clk_shift_g0`` to ``clk_shift_g3``
+     - root clock gate outputs
+     - none
+     - shift only: 5 ns, rising edges 1.25 ns apart
+
+The core clock passes four root clock gates in ``fec_clock_root``, one per shift group. Every
+register of the core, and in test modes every register of the APB domain, is clocked by
+one group. In functional, capture and BIST modes all four gates are open. In shift a two-bit
+counter on the ungated clock opens one gate per edge in turn, so each group shifts at
+200 MHz. The counter is held at group 0 while ``scan_en`` is low, so the first ``clk`` edge
+after ``scan_en`` rises clocks group 0 and edge n clocks group n mod 4.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted
+asynchronously and released through a two-stage reset synchronizer of its own domain. The
+logic itself uses synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Clock at ``clk``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 1.2047 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 1.25 ns, groups at 5 ns
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - 1.25 ns, all groups
+   * - ``bist``
+     - 1
+     - 0
+     - 1
+     - 1.25 ns, all groups
+
+The three mode pins change only while ``clk`` and ``pclk`` are both stopped low, and at least
+10 ns pass before the next clock edge.
+
+Test
+====
+
+Scan replaces every flop but the reset synchronizers and the shift-enable counter with a
+scan flop after synthesis, and stitches 32 chains, eight per group, by location. Chain k
+belongs to group k / 8, and ``scan_in[k]`` and ``scan_out[k]`` are its ends.
+
+Memory BIST runs a March C- test on all 14 macros in parallel through multiplexers inside the
+SRAM wrappers and reports through ``bist_done`` and ``bist_fail``.
+
+Sizing
+======
+
+ENGINES (1 to 3) is set after the first synthesis to the value that brings the placed cell
+count nearest 48,000 among those that the workload's issue rate justifies. A third engine is
+taken only if a run shows a higher issue rate, because four read ports cannot feed three
+engines.
