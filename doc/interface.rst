@@ -267,6 +267,11 @@ Access rules:
 Resets
 ======
 
+Each reset is asserted asynchronously and must be held low for at least four cycles of its
+own clock, with the clock running. The domain leaves reset two of its clock edges after the
+reset pin rises, when its reset synchronizer releases. The first cycle after that is the first
+in which the domain takes a transfer.
+
 .. list-table::
    :header-rows: 1
 

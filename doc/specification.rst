@@ -104,12 +104,24 @@ After a half-iteration, in this order:
    step). It inverts every bit (r, c) of R x C, adds H(c) to each row r and H(r) to each
    column c of the intersection, and counts one stall step. No mark changes. If every
    syndrome is then zero, decoding ends with success.
-3. If neither this half-iteration nor the previous one accepted a decode or made a stall
-   step, decoding ends without success (no progress).
+3. If neither this half-iteration nor the previous one made progress, decoding ends without
+   success (no progress). A half-iteration makes progress when it accepts a decode, when a
+   stall step follows it, or when its freeze demoted a codeword. Half-iteration 0 always
+   counts as progress for this rule, since it has no predecessor.
 4. If 4 x ENGINES half-iterations have been made, decoding ends (the limit).
 5. Otherwise the next half-iteration starts.
 
-Success means that every syndrome is zero when decoding ends.
+Success means that every syndrome is zero when decoding ends. A block whose syndromes are
+all zero when decoding starts ends at once with success and no half-iteration.
+
+Demotion counts as progress because a conflict drawn in half-iteration k demotes its
+codeword at the freeze of k + 1, and the demotion only matters in k + 2. Without this, a
+block whose only remaining fault is a locked miscorrection (four errors in one row, a
+single error elsewhere) would end with no progress before the demotion could act.
+
+The decoded mark stays set when cross updates make a codeword's syndrome nonzero again,
+and a demoted codeword stays demoted until its own decode is accepted. The flip count
+includes every inverted bit, stall flips and bits flipped back included.
 
 Block timing and the issue window
 ---------------------------------
@@ -124,8 +136,9 @@ all flips still in the engines and queues are written before the drain reads the
 all syndrome updates are written before cycle 2,048, when the syndrome set passes to the
 next block's fill. The derivation is in `Issue, queues and flow control`_.
 
-When the window closes while decoding has not ended by one of the rules above, the block
-ends *cut*. Every decode already issued is completed. Status then records the number of
+When the window closes while the rules would still make a step (the rest of a
+half-iteration, a stall step or a new half-iteration), the block ends *cut*. If the rules end
+decoding at that moment, the status gives that end and not a cut. Every decode already issued is completed. Status then records the number of
 half-iterations started and the cut index, which is the index of the first active codeword
 of the last half-iteration that was not issued (256 if all were). The model reproduces a cut
 block from these two numbers: the last half-iteration decodes only active codewords below
@@ -262,7 +275,7 @@ Status word
    * - 10:8
      - stall steps (saturating at 7)
    * - 19:11
-     - cut index (0 to 256; 256 when not cut)
+     - cut index (0 to 256; 256 when not cut, 0 for an incomplete block)
    * - 31:20
      - flips applied, decodes and stall steps together (saturating at 4,095)
 

@@ -1,0 +1,122 @@
+=============
+Design review
+=============
+
+The plan of the decoder slice was reviewed before any design work, by working concrete cases
+through it step by step and recomputing its budgets. Only faults that could be shown with a
+failing case were kept. The plan was then fixed, and the fixes are in the specification. A
+second reading of the fixed plan, aimed at mode changes, irregular input and the power grid,
+found cases 7 to 10. A case *breaks function* (wrong output or lost data in some mode),
+*blocks sign-off* or *costs margin*. A later change of the architecture is reviewed the same
+way and adds its cases here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 9 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A row with four errors miscorrects to a weight-six word and is then satisfied. Every
+       column decode that would repair it is rejected, and the stall step cannot fire (no
+       nonzero row, six nonzero columns). A model of the unfixed rules left errors in 165
+       of 300 blocks at 4e-3.
+     - breaks function
+     - Anchor demotion with a conflict threshold of one. The marks are frozen with the
+       flags, so the order of decodes still does not change a half-iteration.
+     - ``test=directed`` (this case), ``test=stall_off``, model 4e-3 study (10,000 blocks)
+   * - 2
+     - Rows 0 to 127 lay in one data macro, so a first row half-iteration queued 98 to 197
+       flips for one single-port macro at two cycles a flip. The 65 cycles between issue
+       stop and the first drain read clear at most 32, and flips counted in the syndromes
+       were lost.
+     - breaks function
+     - Stripe p goes to macro p mod 2. Flip and update queues of 32 entries return credits,
+       and the scheduler issues only while every flip in flight fits. Issue stops at cycle
+       1,968. Overflow is asserted.
+     - ``test=workload`` with the queue assertions, ``test=heavy`` (about 1e-2, window
+       closes, checked against the model)
+   * - 3
+     - H(255) taken as (alpha^255, alpha^765, 1) is (1, 1, 1), which is position 0. A single
+       error at (255, 7) makes column 7 look like errors at rows 0 and 255.
+     - breaks function
+     - H(255) = (0, 0, 1), from one table for the front end, the update network and the
+       model.
+     - ``test=directed``, errors at (255, c), (r, 255) and (255, 255)
+   * - 4
+     - Issue and update reads share one read port per syndrome macro. At 4e-3 the first
+       half-iteration asks for 4.3 reads a cycle against four ports, two picks can fall in
+       one macro, and a third engine adds no issue rate.
+     - costs margin
+     - Issue reads have priority, a second pick in the first pick's macro waits a cycle, and
+       the update queues have backpressure. Two engines, three only if a run shows a higher
+       issue rate.
+     - ``test=workload`` (issue rate, half-iteration lengths), trial synthesis at 1, 2 and 3
+       engines, one-read-per-port assertion (planned)
+   * - 5
+     - The shift-group counter had no defined start. A tester timing ``scan_in`` for group
+       0 could meet the edge of group 2 and leave a 0.5 ns path, and in four-state simulation
+       every group clock was unknown.
+     - blocks sign-off
+     - The counter is held at group 0 while ``scan_en`` is low, so edge n after it rises
+       clocks group n mod 4, and the shift constraints give each group clock its edges. A
+       phase output was rejected because a pin that changes every 1.25 ns cannot meet the
+       2 ns scan budget.
+     - ``test=shift``, chain-shift simulation of all 32 chains on the routed netlist aligned
+       only on ``scan_en`` (planned), four-state simulation (planned)
+   * - 6
+     - One port table for every mode cannot be met. In capture and BIST the APB domain runs
+       at 1.25 ns against a 4.5 ns budget, scan pins have no clock outside shift, and
+       ``bist_done`` and ``bist_fail`` change during a test.
+     - blocks sign-off
+     - Mode pins are held by case analysis and change with the clock stopped or after four
+       idle cycles. APB pins in test modes, scan pins outside shift and the BIST outputs are
+       exceptions with written reasons. Stream budgets hold in every mode, APB in ``func``,
+       scan in ``shift``.
+     - ``signoff run --early`` in all four modes in CI, and the constraint and exception
+       checks of the full run
+   * - 7
+     - Mode pins change while clocks run. A capture response is overwritten by later edges,
+       ``scan_en`` reaches the group gates and the scan flops at different times so a group
+       loses its phase, and ``test_mode`` clips a pulse at the APB clock multiplexer.
+     - breaks function
+     - ``clk`` and ``pclk`` must be stopped low for every change of ``test_mode``,
+       ``scan_en`` and ``bist_en``, with 10 ns before the next edge. This replaces the idle
+       cycles of case 6.
+     - ``test=bist`` and ``test=shift``, which change the pins only with clocks stopped
+   * - 8
+     - Gaps in ``in_valid`` and an early ``in_start`` left the fill, the decode window and
+       the output time of a block undefined, and a restart left a slot half filled.
+     - breaks function
+     - Roles rotate on beats and output time counts cycles from the first beat, so gaps
+       shorten the issue window. A block not complete when its fill closes at cycle 1,968
+       leaves as incomplete with zeros in unwritten words. An early ``in_start`` restarts
+       the same slot.
+     - ``test=protocol``
+   * - 9
+     - Shift groups assigned by unit put all of a unit's flops on one edge in four, so the
+       bumps over that unit carry its whole shift charge at once. Static IR uses average
+       power, which grouping does not change, so the shift IR run cannot show it.
+     - costs margin
+     - Open, not yet built. Each unit's registers are to be spread over the four groups by
+       bank, and the group counts checked per bump area after placement.
+     - group count per bump area after placement (planned)
+   * - 10
+     - The IR result holds for one alignment of the bump checkerboard, but the slice is
+       placed sixteen times, and a copy at another offset can see VSS where the run had VDD.
+     - blocks sign-off
+     - The bump origin and polarity are part of the hand-off (*Megaclite-FEC integration
+       notes*). Placement offsets must be multiples of 100 um in x and y, or IR sign-off is
+       rerun for each alignment.
+     - static IR runs of both workloads at the hand-off origin
+
+The first review also recomputed and found sound the area sums (about 10,300 um2 of macros,
+a core near 230 x 153 um at 52%), 3% at 1.25 times power as 2.4% at the workload's power, the
+latency count, the syndrome set hand-over at cycle 2,048, the data read-modify-write loop
+(about 540 ps of 1,110 ps), the port budgets, the pin counts per edge, the M6 tracks over the
+macro row, hold between groups in shift and the closed-form decode (no three-error pattern
+miscorrected in 20,000 trials). IR drop, the hold-buffer and SLVT shares and the scan group
+balance are left to the first runs.
