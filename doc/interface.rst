@@ -159,7 +159,7 @@ follows the last beat of the previous one.
    * - ``in_valid`` low during a block
      - no beat; the fill continues later, and decoding starts later, so the block has a shorter issue window
    * - block not complete when its fill closes (cycle 1,968 after its first beat)
-     - not decoded, output at its normal time with the incomplete status bit; unwritten words leave as zeros; its late beats are dropped, one input error for the block
+     - not decoded, output at its normal time with the incomplete status bit; unwritten words leave as zeros; one input error for the block, and each of its late beats is a beat without a block
    * - ``in_valid`` high during core reset
      - ignored
    * - ``in_start`` and ``in_valid`` in the first cycle after the core reset ends

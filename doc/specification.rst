@@ -106,8 +106,8 @@ After a half-iteration, in this order:
    syndrome is then zero, decoding ends with success.
 3. If neither this half-iteration nor the previous one made progress, decoding ends without
    success (no progress). A half-iteration makes progress when it accepts a decode, when a
-   stall step follows it, or when its freeze demoted a codeword. Half-iteration 0 always
-   counts as progress for this rule, since it has no predecessor.
+   stall step follows it, or when its freeze demoted a codeword. The rule does not apply
+   after half-iteration 0, which has no predecessor.
 4. If 4 x ENGINES half-iterations have been made, decoding ends (the limit).
 5. Otherwise the next half-iteration starts.
 
@@ -138,7 +138,10 @@ next block's fill. The derivation is in `Issue, queues and flow control`_.
 
 When the window closes while the rules would still make a step (the rest of a
 half-iteration, a stall step or a new half-iteration), the block ends *cut*. If the rules end
-decoding at that moment, the status gives that end and not a cut. Every decode already issued is completed. Status then records the number of
+decoding at that moment, the status gives that end and not a cut. When the window has
+closed before half-iteration 0 (a block completed by its last beat just before
+``ISSUE_STOP``), a block with nonzero syndromes ends cut with no half-iteration and a cut
+index of 0, and a block whose syndromes are all zero ends with success as usual. Every decode already issued is completed. Status then records the number of
 half-iterations started and the cut index, which is the index of the first active codeword
 of the last half-iteration that was not issued (256 if all were). The model reproduces a cut
 block from these two numbers: the last half-iteration decodes only active codewords below
@@ -223,9 +226,11 @@ looks them up in the frozen protect marks and returns accept, reject with the po
 caused it, or failure.
 
 The update network takes each accepted flip at position j of codeword x and adds H(x) to
-cross codeword j by read-modify-write, through one queue per syndrome macro. Updates to a
-word already waiting in a queue are merged into that entry, and an update whose word is in
-the read-modify-write pipeline takes the value being written. It sets the cross flag from
+cross codeword j by read-modify-write, through one queue of 32 entries per syndrome macro.
+An entry holds the word, the half and the index x, and the parity-check column is looked up
+when the entry leaves the queue. Each write covers one half of a word. An update whose word
+is still in the read-modify-write pipeline takes the value being written, since the macro
+returns the old contents in the cycle of a write. It sets the cross flag from
 the value it writes and passes the flip to the output.
 
 Issue, queues and flow control
@@ -234,7 +239,8 @@ Issue, queues and flow control
 Each syndrome macro has one read port, shared by issue and by update reads. At 4e-3 the first
 half-iteration asks for about 4.3 reads a cycle against four ports, so issue runs at about
 4 / (1 + u) codewords a cycle, where u is the number of cross updates per decode. Each macro
-has an update queue of 32 entries.
+has an update queue of 32 entries, which the scheduler counts as credits like the flip
+queues.
 
 Each flip is applied to the decoding buffer by a read and a write of a single-port macro,
 two cycles, through a flip queue of 32 entries in front of each of the buffer's two macros.
