@@ -130,6 +130,7 @@ module fec_decode_core_tb;
     .ENGINES (ENGINES)
   ) u_update_network (
     .clk                         (clk),
+    .clk_macro                   ({4{clk}}),
     .rst_n                       (rst_n),
     .active_rows                 (active_rows),
     .target_rows                 (target_rows),
