@@ -181,7 +181,7 @@ Registers
 The registers are 32 bits wide, on word addresses. The APB slave takes a transfer in the
 usual two phases. Registers of the APB domain answer in the access phase with ``apb_pready``
 high. Registers of the core domain are fetched across the clock crossing, and
-``apb_pready`` stays low until the value is in (about eight ``pclk`` cycles).
+``apb_pready`` stays low until the value is in (four ``pclk`` wait cycles at the nominal clocks).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,27 @@ Access rules:
 * A ``CLEAR`` in the same core cycle as a counter event: the clear wins, and the event is not
   counted.
 * A read of a counter in the same core cycle as a counter event returns the value before
-  the event.
+  the event. Counters change one core cycle after the first beat of a block leaves.
+* An access phase (``apb_penable`` high) that follows no setup phase, for example one whose
+  setup fell while the APB domain was in reset (up to the second ``pclk`` edge after
+  ``presetn`` rises), ends with ``apb_pslverr``.
+* For up to three ``pclk`` cycles after the core leaves reset, reads of core-domain registers
+  can still end with ``apb_pslverr``, since the core's state reaches the APB domain through a
+  synchronizer.
+
+Test port
+=========
+
+``test_mode``, ``scan_en`` and ``bist_en`` select the mode (see the specification's mode
+table). They change only while ``clk`` and ``pclk`` are both stopped low, and the next clock
+edge comes at least 10 ns after the change. In test modes ``pclk`` is not used, and the APB
+domain runs on shift group 3 of ``clk``.
+
+Memory BIST starts when ``test_mode`` and ``bist_en`` are both high and the core is out of
+reset. It runs a March C- test over all 14 macros in parallel and raises ``bist_done`` 2,571
+cycles later, with ``bist_fail`` high if any read differed from the expected value. Both
+outputs stay until ``bist_en`` falls, and are 0 outside BIST mode. A new run needs
+``bist_en`` low and then high again.
 
 Resets
 ======
