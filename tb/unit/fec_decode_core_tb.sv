@@ -67,6 +67,9 @@ module fec_decode_core_tb;
     .ENGINES (ENGINES)
   ) u_scheduler (
     .clk                         (clk),
+    .clk_rows                    (clk),
+    .clk_cols                    (clk),
+    .clk_protect                 (clk),
     .rst_n                       (rst_n),
     .decode_start                (decode_start),
     .fill_row_flags              (fill_row_flags),
