@@ -1,0 +1,27 @@
+# Simulator command lines for the scan shift and four-state runs (included by the Makefile)
+
+SIM_EXE ?= poppy
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 1800
+
+# The kit's cell models run without their specify blocks, so every cell is
+# a zero-delay function and a netlist starts from unknown state.
+SIM_OPTIONS = --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+SCAN_NETLIST ?= $(PNR)/9_4_eco_func.v
+SCAN_CHAINS ?= $(PNR)/reports/scan_chains.rpt
+
+.PHONY: scan-sim four-state
+
+# Chain shift through all 32 chains of the routed netlist
+scan-sim: $(PNR)/9_4_eco_func.odb
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(BUILD)/scan --timeout $(SIM_TIMEOUT) \
+	  --simulator '$(SIM_EXE) sim --top scan_shift_tb $(SIM_OPTIONS) -f'
+
+# Resets of the RTL from unknown state
+four-state:
+	python3 scripts/four_state_check.py --out $(BUILD)/four_state --timeout $(SIM_TIMEOUT) \
+	  --simulator '$(SIM_EXE) sim --top four_state_tb $(SIM_OPTIONS) -f'
