@@ -63,16 +63,16 @@
   "plusargs": [
    "+test=workload",
    "+test=directed",
-   "+test=stall_off",
    "+test=heavy",
    "+test=protocol",
    "+test=reset_core",
    "+test=reset_apb",
    "+test=apb",
-   "+test=bist",
-   "+test=bist_fault +bist_fault=200,77,1,u_data_store.g_macro[3]",
-   "+test=bist_fault +bist_fault=37,21,0,u_syndrome_store.g_macro[6]",
-   "+test=shift"
+   "+test=shift",
+   "+test=bist_fault +bist_fault=200,13,1,u_data_store.g_macro[4]",
+   "+test=bist_fault +bist_fault=77,100,0,u_data_store.g_macro[1]",
+   "+test=bist_fault +bist_fault=50,40,1,u_syndrome_store.g_macro[2]",
+   "+test=bist_fault +bist_fault=37,21,0,u_syndrome_store.g_macro[6]"
   ]
  },
  "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ way and adds its cases here.
      - breaks function
      - Anchor demotion with a conflict threshold of one. The marks are frozen with the
        flags, so the order of decodes still does not change a half-iteration.
-     - ``test=directed`` (this case), ``test=stall_off``, model 4e-3 study (10,000 blocks)
+     - ``test=directed`` (this case and the stall limits), model 4e-3 study (10,000 blocks)
    * - 2
      - Rows 0 to 127 lay in one data macro, so a first row half-iteration queued 98 to 197
        flips for one single-port macro at two cycles a flip. The 65 cycles between issue
@@ -86,7 +86,7 @@ way and adds its cases here.
      - ``clk`` and ``pclk`` must be stopped low for every change of ``test_mode``,
        ``scan_en`` and ``bist_en``, with 10 ns before the next edge. This replaces the idle
        cycles of case 6.
-     - ``test=bist`` and ``test=shift``, which change the pins only with clocks stopped
+     - ``test=shift`` (BIST, then shift) and ``test=bist_fault``, which change the pins only with clocks stopped
    * - 8
      - Gaps in ``in_valid`` and an early ``in_start`` left the fill, the decode window and
        the output time of a block undefined, and a restart left a slot half filled.

@@ -17,6 +17,8 @@ WORKLOAD_SEED = 4001
 DIRECTED_SEED = 4002
 HEAVY_SEED = 4004
 INCOMPLETE_SEED = 4005
+STALL_SEED = 4006
+CUT_SEED = 4007
 
 WORKLOAD_BLOCKS = 8
 WORKLOAD_RATE = 4e-3
@@ -43,6 +45,70 @@ NO_ERRORS = []
 SINGLE_AND_DOUBLE = [(0, 0), (3, 17), (77, 5), (77, 200), (201, 0), (201, 254)]
 STALL = [(row, column) for row in (30, 130, 230) for column in (11, 111, 211)]
 
+
+def rectangle(rows, columns):
+    return [(row, column) for row in rows for column in columns]
+
+
+def update_pressure():
+    """Rows 8k+1 and 8k+5 with two errors each, in columns 4k+1, each column hit twice.
+
+    The two rows of a word issue together on one read of macro 1, and all their updates go to
+    macro 1 too, so its update queue fills while issue holds its read port.
+    """
+    rows = [8 * word + offset for word in range(32) for offset in (1, 5)]
+    columns = [4 * ((37 * index) % 64) + 1 for index in range(64)]
+    return [(row, columns[(index + shift) % 64]) for index, row in enumerate(rows) for shift in (0, 1)]
+
+
+UPDATE_PRESSURE = update_pressure()
+
+
+def stale_syndromes():
+    """One row of every group of eight has three errors and is corrected in half-iteration 2, and
+    every other row has one error, which half-iteration 0 corrects.
+
+    An accepted decode clears its flag and leaves its syndrome in the macro, so every group then
+    holds stale syndromes when the scanner reads it again in half-iteration 2. The active rows
+    have three errors, two in columns of their own, which half-iteration 1 corrects, and one in
+    a column shared by three active rows, which fails until then. The other rows' errors lie in
+    the first two shared columns, so a stale decode issued by mistake would be accepted.
+    """
+    active = [8 * group + (3 * group) % 7 for group in range(32)] + [251]
+    shared = [5 + 23 * index for index in range(11)]
+    own = [column for column in range(255) if column not in shared]
+    errors = []
+    for index, row in enumerate(active):
+        errors += [(row, own[2 * index]), (row, own[2 * index + 1]), (row, shared[index // 3])]
+    errors += [(row, shared[row % 2]) for row in range(256) if row not in active]
+    return errors
+
+
+def half_iteration_chain():
+    """A chain of lines, row 10, column 20, row 30, ... row 90, each of which the one before it
+    leaves with two errors, and a 3 x 3 rectangle of lines that always fail.
+
+    Every half-iteration then corrects one line of the chain, so decoding makes progress until the
+    limit of eight half-iterations and ends there without success. Each chain line's third error
+    lies in the first row or column of the rectangle, which stays nonzero, so the flip there is
+    never rejected.
+    """
+    rectangle_rows = (200, 210, 220)
+    rectangle_columns = (190, 230, 240)
+    rows = [10, 30, 50, 70, 90]
+    columns = [20, 40, 60, 80]
+    errors = rectangle(rectangle_rows, rectangle_columns)
+    for index, row in enumerate(rows):
+        errors += [(row, column) for column in columns[max(index - 1, 0):index + 1]]
+        errors.append((row, rectangle_columns[0]))
+    errors.append((rows[-1], rectangle_columns[1]))
+    errors += [(rectangle_rows[0], column) for column in columns]
+    return errors
+
+
+STALE_SYNDROMES = stale_syndromes()
+HALF_ITERATION_CHAIN = half_iteration_chain()
+
 DIRECTED = [
     ("locked_miscorrection", LOCKED_MISCORRECTION),
     ("parity_by_columns", PARITY_BY_COLUMNS),
@@ -50,7 +116,56 @@ DIRECTED = [
     ("no_errors", NO_ERRORS),
     ("single_and_double", SINGLE_AND_DOUBLE),
     ("stall", STALL),
+    ("update_pressure", UPDATE_PRESSURE),
+    ("stale_syndromes", STALE_SYNDROMES),
+    ("half_iteration_chain", HALF_ITERATION_CHAIN),
 ]
+
+
+# Stall patterns: every row and column of a rectangle fails, since it holds three errors or more
+SQUARE_ROWS = (25, 90, 163, 241)
+SQUARE_COLUMNS = (3, 77, 150, 236)
+STALL_PATTERNS = {
+    "square_4": rectangle(SQUARE_ROWS, SQUARE_COLUMNS),
+    "square_4_gap": rectangle(SQUARE_ROWS, SQUARE_COLUMNS)[1:],
+    "square_5": rectangle((25, 60, 90, 163, 241), (3, 40, 77, 150, 236)),
+    "parity_3": rectangle((9, 100, 255), (44, 200, 255)),
+    "wide": rectangle((9, 100, 200), (44, 120, 124, 250)),
+    "tall": rectangle((9, 12, 100, 200), (44, 120, 201)),
+}
+
+# Pattern and stall limits K, L of each block of the stall case, in sending order. The loaded
+# block carries random errors besides square_4, so its stall step comes late, after the CONFIG
+# of the next block has reached the core.
+STALL_BLOCKS = [
+    ("square_4", 4, 4),
+    ("square_4", 3, 4),
+    ("square_4", 4, 3),
+    ("square_4_gap", 4, 4),
+    ("square_5", 4, 4),
+    ("parity_3", 3, 3),
+    ("parity_3", 2, 3),
+    ("parity_3", 3, 0),
+    ("wide", 3, 4),
+    ("wide", 3, 3),
+    ("tall", 4, 3),
+    ("loaded", 4, 4),
+    ("loaded", 3, 3),
+]
+
+# Source block, idle cycles before its last beat, and the cut point that the RTL reported for
+# that gap (None where the block is not cut). A gap of 944 puts the last beat just before the
+# fill closes, so the window has closed before half-iteration 0.
+CUT_BLOCKS = [
+    ("heavy", 800, CutPoint(1, 152, 0)),
+    ("loaded", 523, CutPoint(5, 256, 0)),
+    ("loaded", 540, CutPoint(5, 130, 0)),
+    ("workload", 944, CutPoint(0, 0, 0)),
+    ("no_errors", 944, None),
+]
+
+# The cut point of the heavy block at a full issue window
+HEAVY_CUT = CutPoint(5, 256, 0)
 
 
 def random_codeword(generator):
@@ -93,6 +208,39 @@ def heavy_block():
     return codeword ^ random_errors(generator, HEAVY_RATE)
 
 
+def loaded_block(generator, rows, columns):
+    """Random errors at the workload's rate outside the given rows and columns, and a stall
+    rectangle on them, which is left over only after a few half-iterations."""
+    codeword = random_codeword(generator)
+    errors = random_errors(generator, WORKLOAD_RATE)
+    errors[list(rows), :] = 0
+    errors[:, list(columns)] = 0
+    return codeword ^ errors ^ error_block(rectangle(rows, columns))
+
+
+def stall_blocks():
+    """Received block of each stall pattern, a new codeword each, and the loaded block."""
+    generator = random.Random(STALL_SEED)
+    blocks = {name: random_codeword(generator) ^ error_block(positions)
+              for name, positions in STALL_PATTERNS.items()}
+    blocks["loaded"] = loaded_block(generator, SQUARE_ROWS, SQUARE_COLUMNS)
+    return blocks
+
+
+def cut_sources():
+    generator = random.Random(CUT_SEED)
+    return {
+        "heavy": heavy_block(),
+        "loaded": loaded_block(generator, (30, 130, 230), (11, 111, 211)),
+        "workload": workload_blocks()[0],
+        "no_errors": directed_blocks()["no_errors"],
+    }
+
+
+def config_word(config):
+    return config.stall_rows | config.stall_columns << 4
+
+
 def incomplete_block():
     generator = random.Random(INCOMPLETE_SEED)
     return random_codeword(generator) ^ error_block([(3, 3), (40, 200)])
@@ -105,11 +253,14 @@ def write_case(directory, name, received_blocks, outputs, statuses):
 
 
 def decoded_case(directory, name, blocks, config=SPECIFIED, cut=None):
+    """Decodes each block; config and cut may also be lists with one entry per block."""
     beats_in = []
     beats_out = []
     statuses = []
-    for block in blocks:
-        result = decode(block, config, cut)
+    for index, block in enumerate(blocks):
+        block_config = config[index] if isinstance(config, list) else config
+        block_cut = cut[index] if isinstance(cut, list) else cut
+        result = decode(block, block_config, block_cut)
         beats_in += block_to_beats(block)
         beats_out += block_to_beats(result.bits)
         statuses.append(result.status.word())
@@ -118,13 +269,23 @@ def decoded_case(directory, name, blocks, config=SPECIFIED, cut=None):
     return statuses
 
 
-def generate(directory, heavy_cut=None):
+def generate(directory, heavy_cut=HEAVY_CUT):
     os.makedirs(directory, exist_ok=True)
     decoded_case(directory, "workload", workload_blocks())
     directed = directed_blocks()
     decoded_case(directory, "directed", list(directed.values()))
     decoded_case(directory, "stall_off", [directed["stall"]], STALL_OFF)
     decoded_case(directory, "heavy", [heavy_block()], cut=heavy_cut)
+
+    stall = stall_blocks()
+    configs = [Config(stall_rows=rows, stall_columns=columns) for _, rows, columns in STALL_BLOCKS]
+    decoded_case(directory, "stall", [stall[name] for name, _, _ in STALL_BLOCKS], configs)
+    write_hex(os.path.join(directory, "stall_config.hex"), [config_word(config) for config in configs], 8)
+
+    sources = cut_sources()
+    decoded_case(directory, "cut", [sources[name] for name, _, _ in CUT_BLOCKS],
+                 cut=[cut for _, _, cut in CUT_BLOCKS])
+    write_hex(os.path.join(directory, "cut_gap.hex"), [gap for _, gap, _ in CUT_BLOCKS], 4)
 
     received = incomplete_block()
     beats_in = block_to_beats(received)[:INCOMPLETE_BEATS]
@@ -140,9 +301,10 @@ def main():
     parser.add_argument("--heavy-cut", nargs=3, type=int,
                         metavar=("HALF_ITERATIONS", "CUT_INDEX", "STALL_STEPS"),
                         help="cut point of the heavy block from the status word it was output with "
-                             "(default: an uncut run)")
+                             f"(default: {HEAVY_CUT.half_iterations} {HEAVY_CUT.cut_index} "
+                             f"{HEAVY_CUT.stall_steps})")
     arguments = parser.parse_args()
-    heavy_cut = CutPoint(*arguments.heavy_cut) if arguments.heavy_cut else None
+    heavy_cut = CutPoint(*arguments.heavy_cut) if arguments.heavy_cut else HEAVY_CUT
     generate(arguments.out, heavy_cut)
 
 

@@ -3,28 +3,27 @@ import os
 
 import gen_cases
 from beats import read_hex
-from decoder import CutPoint
-from status import Status
+from decoder import Config, decode
 
-NAMES = ["workload", "directed", "stall_off", "heavy", "incomplete"]
+NAMES = ["workload", "directed", "stall_off", "heavy", "incomplete", "stall", "cut"]
 KINDS = ["in", "out", "status"]
+EXTRA_FILES = ["stall_config.hex", "cut_gap.hex"]
+BLOCKS = {"workload": 8, "directed": len(gen_cases.DIRECTED), "stall_off": 1, "heavy": 1,
+          "incomplete": 1, "stall": len(gen_cases.STALL_BLOCKS), "cut": len(gen_cases.CUT_BLOCKS)}
 
 
 def test_vectors_are_current(tmp_path):
     committed = gen_cases.CASES_DIRECTORY
-    heavy = Status.from_word(read_hex(os.path.join(committed, "heavy_status.hex"))[0])
-    gen_cases.generate(str(tmp_path), CutPoint.from_status(heavy) if heavy.cut else None)
-    for name in NAMES:
-        for kind in KINDS:
-            file_name = f"{name}_{kind}.hex"
-            assert filecmp.cmp(os.path.join(committed, file_name), tmp_path / file_name, shallow=False), \
-                f"{file_name} differs from what model/gen_cases.py writes"
+    gen_cases.generate(str(tmp_path))
+    files = [f"{name}_{kind}.hex" for name in NAMES for kind in KINDS] + EXTRA_FILES
+    for file_name in files:
+        assert filecmp.cmp(os.path.join(committed, file_name), tmp_path / file_name, shallow=False), \
+            f"{file_name} differs from what model/gen_cases.py writes"
 
 
 def test_vector_sizes():
     committed = gen_cases.CASES_DIRECTORY
-    blocks = {"workload": 8, "directed": 6, "stall_off": 1, "heavy": 1, "incomplete": 1}
-    for name, count in blocks.items():
+    for name, count in BLOCKS.items():
         beats_in = read_hex(os.path.join(committed, f"{name}_in.hex"))
         beats_out = read_hex(os.path.join(committed, f"{name}_out.hex"))
         statuses = read_hex(os.path.join(committed, f"{name}_status.hex"))
@@ -32,3 +31,81 @@ def test_vector_sizes():
         assert len(beats_in) == expected_in
         assert len(beats_out) == 1024 * count
         assert len(statuses) == count
+    assert len(read_hex(os.path.join(committed, "stall_config.hex"))) == BLOCKS["stall"]
+    assert len(read_hex(os.path.join(committed, "cut_gap.hex"))) == BLOCKS["cut"]
+
+
+def test_stall_limits_at_the_boundary():
+    """A rectangle of exactly K x L gets the stall step, one row or column more does not."""
+    blocks = gen_cases.stall_blocks()
+    for name, rows, columns in gen_cases.STALL_BLOCKS:
+        if name == "loaded":
+            continue
+        positions = gen_cases.STALL_PATTERNS[name]
+        height = len({row for row, _ in positions})
+        width = len({column for _, column in positions})
+        status = decode(blocks[name], Config(stall_rows=rows, stall_columns=columns)).status
+        fits = height <= rows and width <= columns
+        assert status.stall_steps == int(fits), (name, rows, columns)
+        assert status.success == fits, (name, rows, columns)
+
+
+def test_loaded_block_stalls_late():
+    """The loaded block reaches its stall step only after several half-iterations, and fails
+    without it, so it tells which limits it decoded with."""
+    block = gen_cases.stall_blocks()["loaded"]
+    with_step = decode(block, Config(stall_rows=4, stall_columns=4)).status
+    without = decode(block, Config(stall_rows=3, stall_columns=3)).status
+    assert with_step.success and with_step.stall_steps == 1 and with_step.half_iterations >= 4
+    assert not without.success and without.stall_steps == 0
+
+
+def test_update_pressure_pattern():
+    """Two errors in each row 8k+1 and 8k+5, all in columns of macro 1, each column twice."""
+    rows = {}
+    for row, column in gen_cases.UPDATE_PRESSURE:
+        rows.setdefault(row, set()).add(column)
+    assert sorted(rows) == [8 * word + offset for word in range(32) for offset in (1, 5)]
+    assert all(len(columns) == 2 for columns in rows.values())
+    columns = [column for _, column in gen_cases.UPDATE_PRESSURE]
+    assert all(column % 4 == 1 for column in columns)
+    assert all(columns.count(column) == 2 for column in set(columns))
+
+
+def test_cut_blocks_reach_their_window():
+    """Each gap keeps the last beat before the fill closes at cycle 1,968, and each block ends at
+    its cut point, or for the block without errors, with success before half-iteration 0."""
+    sources = gen_cases.cut_sources()
+    for name, gap, cut in gen_cases.CUT_BLOCKS:
+        assert 1023 + gap < 1968
+        status = decode(sources[name], cut=cut).status
+        if cut is None:
+            assert status.success and status.half_iterations == 0
+        else:
+            assert status.cut
+            assert (status.half_iterations, status.cut_index, status.stall_steps) == \
+                (cut.half_iterations, cut.cut_index, cut.stall_steps)
+
+
+def test_half_iteration_chain_ends_at_the_limit():
+    """Every half-iteration of the chain block accepts a decode, so only the limit ends it."""
+    result = decode(gen_cases.directed_blocks()["half_iteration_chain"])
+    assert result.status.half_iterations == 4 * Config().engines
+    assert not result.status.success and not result.status.no_progress and not result.status.cut
+    assert all(record.accepted >= 1 for record in result.half_iterations)
+
+
+def test_stale_syndromes_reach_every_group():
+    """Half-iteration 2 decodes one row or two in every group of eight, after half-iteration 0
+    has corrected every other row."""
+    per_row = {}
+    for row, _ in gen_cases.STALE_SYNDROMES:
+        per_row[row] = per_row.get(row, 0) + 1
+    active = sorted(row for row, count in per_row.items() if count == 3)
+    assert sorted({row // 8 for row in active}) == list(range(32))
+    assert all(per_row[row] == 1 for row in range(256) if row not in active)
+    result = decode(gen_cases.directed_blocks()["stale_syndromes"])
+    records = result.half_iterations
+    assert result.status.success and len(records) == 3
+    assert records[0].accepted == 256 - len(active)
+    assert records[2].issued == records[2].accepted == len(active)
