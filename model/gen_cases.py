@@ -84,6 +84,15 @@ def stale_syndromes():
     return errors
 
 
+def flip_pressure():
+    """96 rows of odd stripes with three errors each, which fail, over 144 columns with two
+    errors each, which correct them in half-iteration 1. All 288 flips go to the flip queue of
+    data macro 1, which fills until the credits hold issue."""
+    rows = [row for row in range(255) if (row // 16) % 2 == 1][:96]
+    columns = [column for column in range(255) if column % 16 != 0][:144]
+    return [(row, columns[(3 * index + k) % 144]) for index, row in enumerate(rows) for k in range(3)]
+
+
 def half_iteration_chain():
     """A chain of lines, row 10, column 20, row 30, ... row 90, each of which the one before it
     leaves with two errors, and a 3 x 3 rectangle of lines that always fail.
@@ -108,6 +117,7 @@ def half_iteration_chain():
 
 STALE_SYNDROMES = stale_syndromes()
 HALF_ITERATION_CHAIN = half_iteration_chain()
+FLIP_PRESSURE = flip_pressure()
 
 DIRECTED = [
     ("locked_miscorrection", LOCKED_MISCORRECTION),
@@ -119,6 +129,7 @@ DIRECTED = [
     ("update_pressure", UPDATE_PRESSURE),
     ("stale_syndromes", STALE_SYNDROMES),
     ("half_iteration_chain", HALF_ITERATION_CHAIN),
+    ("flip_pressure", FLIP_PRESSURE),
 ]
 
 
@@ -157,15 +168,15 @@ STALL_BLOCKS = [
 # that gap (None where the block is not cut). A gap of 944 puts the last beat just before the
 # fill closes, so the window has closed before half-iteration 0.
 CUT_BLOCKS = [
-    ("heavy", 800, CutPoint(1, 152, 0)),
+    ("heavy", 800, CutPoint(1, 153, 0)),
     ("loaded", 523, CutPoint(5, 256, 0)),
-    ("loaded", 540, CutPoint(5, 130, 0)),
+    ("loaded", 550, CutPoint(5, 230, 0)),
     ("workload", 944, CutPoint(0, 0, 0)),
     ("no_errors", 944, None),
 ]
 
 # The cut point of the heavy block at a full issue window
-HEAVY_CUT = CutPoint(5, 256, 0)
+HEAVY_CUT = CutPoint(6, 9, 0)
 
 
 def random_codeword(generator):
