@@ -30,16 +30,16 @@ SYNTH_EFFORT ?= medium
 SYNTH_THREADS ?= 4
 SYNTH_SETTINGS := ENGINES=$(ENGINES) FLAVORS=$(SYNTH_FLAVORS) EFFORT=$(SYNTH_EFFORT)
 
-.PHONY: synth synth-trial synth-settings equiv
+.PHONY: synth synth-trial equiv
 
 synth: $(SYNTH_NETLIST)
 
-# Rewritten only when a setting changes, so the netlist follows ENGINES
-$(SYNTH_DIR)/settings.txt: synth-settings
-	@mkdir -p $(@D)
-	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+# The settings and the sources enter by content, so the netlist follows
+# ENGINES and a touched but unchanged file does not resynthesize
+SYNTH_INPUTS := $(shell mkdir -p $(SYNTH_DIR); echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_DIR)/settings.txt \
+	|| echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt; echo $(SYNTH_DIR)/settings.txt)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+$(SYNTH_NETLIST): $(call content,$(subst /,_,$(SYNTH_DIR)),$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl) $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	PLATFORM_DIR='$(PLATFORM_DIR)' \
 	SYNTH_TOP='$(TOP)' \
