@@ -11,8 +11,17 @@ PNR ?= $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/megaclite_fec.v
 SDC_FILE ?= constraints/func.sdc
 
+# Content stamps
+# A stage depends on a stamp of its scripts and constraints, which is rewritten
+# only when their content changes, so a fresh checkout or a touched file does
+# not redo a stage whose inputs are the same. Databases pass from stage to
+# stage by date, since a stage writes its database only when it runs.
+content = $(shell mkdir -p $(BUILD)/stamps; f=$(BUILD)/stamps/$(1).sha; \
+	sha256sum $(2) 2>&1 | cmp -s - $$f || sha256sum $(2) > $$f 2>&1; echo $$f)
+
 # Tool commands and the synthesis rule
 include tools/tools.mk
+include tools/sim.mk
 
 export THREADS PLATFORM_DIR NETLIST SDC_FILE
 export RESULTS_DIR := $(PNR)
@@ -35,68 +44,71 @@ route: $(PNR)/8_route.odb
 eco: $(FINAL).odb
 gds: $(GDS)
 
-$(PNR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
+$(PNR)/1_floorplan.odb: $(call content,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON)) $(NETLIST)
 	@mkdir -p $(LOGS)
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/1_floorplan.log
+	$(PNR_EXE) -exit flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
 
-$(PNR)/2_scan.odb: flow/scan_insert.tcl $(FLOW_COMMON) $(PNR)/1_floorplan.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/2_scan.log
+$(PNR)/2_scan.odb: $(call content,2_scan,flow/scan_insert.tcl $(FLOW_COMMON)) $(PNR)/1_floorplan.odb
+	$(PNR_EXE) -exit flow/scan_insert.tcl 2>&1 | tee $(LOGS)/2_scan.log
 
-$(PNR)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR)/2_scan.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/3_pdn.log
+$(PNR)/3_pdn.odb: $(call content,3_pdn,flow/pdn.tcl $(FLOW_COMMON)) $(PNR)/2_scan.odb
+	$(PNR_EXE) -exit flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(PNR)/4_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR)/3_pdn.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/4_stitch.log
+$(PNR)/4_stitch.odb: $(call content,4_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)) $(PNR)/3_pdn.odb
+	$(PNR_EXE) -exit flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/4_stitch.log
 
-$(PNR)/5_place.odb: flow/place.tcl $(FLOW_COMMON) $(PNR)/4_stitch.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/5_place.log
+$(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/4_stitch.odb
+	$(PNR_EXE) -exit flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 # Clock trees with functional repair, then a repair in each test mode
-$(PNR)/6_cts.odb: flow/cts.tcl flow/stage.tcl $(FLOW_COMMON) $(PNR)/5_place.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/6_cts.log
+$(PNR)/6_cts.odb: $(call content,6_cts,flow/cts.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/5_place.odb
+	$(PNR_EXE) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(PNR)/7_1_shift.odb: flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc $(PNR)/6_cts.odb
+$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
 	MODE_INPUT=$(PNR)/6_cts.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/7_1_shift.log
+	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
 
-$(PNR)/7_2_capture.odb: flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc $(PNR)/7_1_shift.odb
+$(PNR)/7_2_capture.odb: $(call content,7_2_capture,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/7_1_shift.odb
 	MODE_INPUT=$(PNR)/7_1_shift.odb MODE_STAGE=7_2_capture SDC_FILE=constraints/capture.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/7_2_capture.log
+	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_2_capture.log
 
-$(PNR)/7_3_bist.odb: flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc $(PNR)/7_2_capture.odb
+$(PNR)/7_3_bist.odb: $(call content,7_3_bist,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/7_2_capture.odb
 	MODE_INPUT=$(PNR)/7_2_capture.odb MODE_STAGE=7_3_bist SDC_FILE=constraints/bist.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/7_3_bist.log
+	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_3_bist.log
 
 # Routing, fill and the routed netlist
-$(PNR)/8_route.odb: flow/route.tcl flow/stage.tcl $(FLOW_COMMON) $(PNR)/7_3_bist.odb
-	$(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/8_route.log
+$(PNR)/8_route.odb: $(call content,8_route,flow/route.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/7_3_bist.odb
+	$(PNR_EXE) -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 # Last repairs on the routed block, one pass for each test mode and the
 # functional mode last, whose database is the final one
-$(PNR)/9_1_eco_shift.odb: flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc $(PNR)/8_route.odb
+$(PNR)/9_1_eco_shift.odb: $(call content,9_1_eco_shift,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/8_route.odb
 	ECO_INPUT=$(PNR)/8_route.odb ECO_STAGE=9_1_eco_shift SDC_FILE=constraints/shift.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/9_1_eco_shift.log
+	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_1_eco_shift.log
 
-$(PNR)/9_2_eco_capture.odb: flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc $(PNR)/9_1_eco_shift.odb
+$(PNR)/9_2_eco_capture.odb: $(call content,9_2_eco_capture,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/9_1_eco_shift.odb
 	ECO_INPUT=$(PNR)/9_1_eco_shift.odb ECO_STAGE=9_2_eco_capture SDC_FILE=constraints/capture.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/9_2_eco_capture.log
+	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_2_eco_capture.log
 
-$(PNR)/9_3_eco_bist.odb: flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc $(PNR)/9_2_eco_capture.odb
+$(PNR)/9_3_eco_bist.odb: $(call content,9_3_eco_bist,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/9_2_eco_capture.odb
 	ECO_INPUT=$(PNR)/9_2_eco_capture.odb ECO_STAGE=9_3_eco_bist SDC_FILE=constraints/bist.sdc \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/9_3_eco_bist.log
+	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_3_eco_bist.log
 
-$(FINAL).odb: flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) $(PNR)/9_3_eco_bist.odb
+$(FINAL).odb: $(call content,final,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/9_3_eco_bist.odb
 	ECO_INPUT=$(PNR)/9_3_eco_bist.odb ECO_STAGE=$(notdir $(FINAL)) \
-	  $(PNR_EXE) -exit $< 2>&1 | tee $(LOGS)/$(notdir $(FINAL)).log
+	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/$(notdir $(FINAL)).log
 
 # Timing of the final database in every mode, with extracted wires
 MODES := func shift capture bist
 
-timing: $(FINAL).odb flow/final_timing.tcl
+timing: $(PNR)/timing.done
+
+$(PNR)/timing.done: $(call content,timing,flow/final_timing.tcl flow/stage.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb
 	for mode in $(MODES); do \
 	  SDC_FILE=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_INPUT=$(FINAL).odb \
 	    $(PNR_EXE) -exit flow/final_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
 	done
+	touch $@
 
 # GDS, merged with the cells' layouts
 # The SRAM macros have no layout in the kit and stay empty cells.
@@ -105,8 +117,8 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(GDS): flow/stream.py $(FINAL).odb
-	klayout -zz -r $< \
+$(GDS): $(call content,gds,flow/stream.py) $(FINAL).odb
+	klayout -zz -r flow/stream.py \
 	  -rd def_file=$(FINAL).def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(LEF_FILES)" \
@@ -117,18 +129,48 @@ $(GDS): flow/stream.py $(FINAL).odb
 # Layout picture of the routed block
 picture-routed: $(PNR)/megaclite_fec_routed.png
 
-$(PNR)/megaclite_fec_routed.png: flow/picture.tcl $(FINAL).odb
+$(PNR)/megaclite_fec_routed.png: $(call content,megaclite_fec_routed,flow/picture.tcl) $(FINAL).odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ \
-	  openroad -no_init -exit $< 2>&1 | tee $(LOGS)/picture_routed.log
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_routed.log
+
+# Small picture of the routed block for the README
+doc/layout.png: $(call content,layout_png,flow/picture.tcl) $(FINAL).odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ IMAGE_WIDTH=720 \
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_readme.log
 
 # Layout picture, drawn from the placed DEF
 picture: $(PNR)/megaclite_fec_place.png
 
-$(PNR)/megaclite_fec_place.png: flow/picture.tcl $(PNR)/5_place.odb
+$(PNR)/megaclite_fec_place.png: $(call content,megaclite_fec_place,flow/picture.tcl) $(PNR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR)/5_place.def IMAGE_FILE=$@ \
-	  openroad -no_init -exit $< 2>&1 | tee $(LOGS)/picture.log
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # Floorplan and scan targets on the placed design
 check: $(PNR)/5_place.odb
 	python3 scripts/check_floorplan.py --flow flow \
 	  --stitched $(PNR)/4_stitch.def --placed $(PNR)/5_place.def --reports $(REPORTS_DIR)
+
+# Targets that the sign-off command does not measure, on the routed design
+.PHONY: check-implementation
+check-implementation: $(PNR)/timing.done
+	python3 scripts/check_implementation.py --routed $(FINAL).def --stitched $(PNR)/4_stitch.def \
+	  --clock-report $(LOGS)/timing_shift.log
+
+# Run-time copies of the SRAM views without the kit's placeholder power groups
+KIT_LIBS := $(BUILD)/kit/fakeram_256x128.lib $(BUILD)/kit/fakeregfile_64x64.lib
+
+$(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
+	@mkdir -p $(@D)
+	python3 scripts/strip_macro_power.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+# Sign-off of both power variants, then the project's own checks
+.PHONY: views signoff signoff-func signoff-shift
+views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS)
+
+signoff-func: views
+	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS)
+
+signoff-shift: views
+	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS)
+
+signoff: signoff-func signoff-shift check check-implementation scan-sim four-state

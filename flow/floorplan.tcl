@@ -33,13 +33,18 @@ set area_scale [expr {1.0 / ($dbu * $dbu)}]
 set placed_area [expr {($cell_area + $scan_growth + $macro_area) * $area_scale}]
 set core_target [expr {$placed_area / (0.52 - 0.005)}]
 
+# The outline was frozen with the RTL: 7,908 um2 of cells after scan and
+# 10,300 um2 of macros at 51.5% asked for 35,356 um2, which is 568 rows
+# (153.36 um) by 230.04 um. The same sum is still printed, with the
+# utilization that the frozen core gives, so that a drift shows in the log.
 set row_height 0.27
 set site_width 0.054
-set core_rows [expr {2 * round(sqrt($core_target / 1.5) / $row_height / 2)}]
+set core_rows 568
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {1.5 * $core_height}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells after scan and %.0f um2 of macros" \
-  $core_width $core_height [expr {($cell_area + $scan_growth) * $area_scale}] [expr {$macro_area * $area_scale}]]
+puts [format "core %.2f x %.2f um, %.1f%% for %.0f um2 of cells after scan and %.0f um2 of macros (sized %.0f um2)" \
+  $core_width $core_height [expr {100.0 * $placed_area / ($core_width * $core_height)}] \
+  [expr {($cell_area + $scan_growth) * $area_scale}] [expr {$macro_area * $area_scale}] $core_target]
 
 # Die
 # Margins of 4 rows and 1.5 times that keep the die at 3:2 as well.

@@ -10,7 +10,11 @@ read_lef $lef_dir/fakeregfile_64x64.lef
 read_def $::env(DEF_FILE)
 
 # Supply wires would hide the cells
-save_image -width 1500 \
+set width 1500
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
