@@ -1,13 +1,30 @@
-include = "signoff/megaclite_fec.limits.toml"
+# Sign-off of megaclite_fec. The variants differ only in the power workload:
+# sustained decoding at 4e-3 (func) and scan shift with random data (shift).
+include = ["signoff/megaclite_fec.limits.toml", "signoff/workload_$variant.toml"]
+name = "megaclite_fec-$variant"
+design = "design.json"
+
+[vars]
+variant = "func"
 
 [files]
 synth = "build/synth/megaclite_fec.v"
+def = "build/pnr/9_4_eco_func.def"
+gds = "build/pnr/megaclite_fec.gds"
 
+# Our own macro models: the kit's register-file model has other ports, and
+# its RAM model ORs writes into the old contents. The Liberty views are run-time
+# copies without the kit's placeholder power groups, since the specification's
+# macro power is added to each instance instead.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+lib = { typical = "build/kit/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+lib = { typical = "build/kit/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
@@ -24,3 +41,55 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 32 chains stitched by location in the layout flow"
+
+# Unread address and data bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word addressed and CONFIG and CLEAR use bits 0 to 2 and 4 to 6 only"
+
+# Bumps of the 50 um checkerboard over the block, as the power grid script places them
+[power.sources]
+VDD = [["M9", 27.620, 25.000], ["M9", 17.620, 25.000], ["M9", 27.620, 125.000], ["M9", 17.620, 125.000], ["M9", 77.620, 75.000], ["M9", 67.620, 75.000], ["M9", 127.620, 25.000], ["M9", 117.620, 25.000], ["M9", 127.620, 125.000], ["M9", 117.620, 125.000], ["M9", 177.620, 75.000], ["M9", 167.620, 75.000], ["M9", 227.620, 25.000], ["M9", 217.620, 25.000], ["M9", 227.620, 125.000], ["M9", 217.620, 125.000]]
+VSS = [["M9", 32.620, 75.000], ["M9", 22.620, 75.000], ["M9", 82.620, 25.000], ["M9", 72.620, 25.000], ["M9", 82.620, 125.000], ["M9", 72.620, 125.000], ["M9", 132.620, 75.000], ["M9", 122.620, 75.000], ["M9", 182.620, 25.000], ["M9", 172.620, 25.000], ["M9", 182.620, 125.000], ["M9", 172.620, 125.000], ["M9", 222.620, 75.000]]
+
+# Clock-domain crossings, all inside the APB register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_ack", "u_apb_regs.config_loaded", "u_apb_regs.config_req", "u_apb_regs.fetch_ack", "u_apb_regs.fetch_req", "u_apb_regs.core_up"]
+reason = "toggle handshakes of the configuration transfer and the counter fetch, and the core's out-of-reset state, each through a two-stage synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_sent_rows", "u_apb_regs.config_sent_cols"]
+reason = "configuration held stable by the APB side while its request toggle crosses; the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.fetch_index", "u_apb_regs.fetch_clear"]
+reason = "fetch request fields held stable while the request toggle crosses; the core acts on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.fetch_data", "u_apb_regs.fetch_error"]
+reason = "fetched counter value held by the core until the next request; the APB side reads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset pin is asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
+
+# In capture and BIST modes the APB domain runs on group 3 of the core clock,
+# and its pins are not timed against it
+[[crossing]]
+scheme = "other"
+modes = ["capture", "bist"]
+from = ["apb_paddr", "apb_penable", "apb_psel", "apb_pwrite", "apb_pwdata"]
+reason = "the APB pins are held idle in test modes (interface, Test port), so nothing crosses into the APB registers there"
