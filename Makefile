@@ -159,6 +159,9 @@ check-implementation: $(PNR)/timing.done
 # Run-time copies of the SRAM views without the kit's placeholder power groups
 KIT_LIBS := $(BUILD)/kit/fakeram_256x128.lib $(BUILD)/kit/fakeregfile_64x64.lib
 
+.PHONY: macro-views
+macro-views: $(KIT_LIBS)
+
 $(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
 	@mkdir -p $(@D)
 	python3 scripts/strip_macro_power.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
