@@ -15,15 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # platform's, which cuts the drop along the thin rails, and M6 keeps the
 # platform's pitch. M7 has wide straps outside the feedthrough bands,
 # whose blockages stop it, and M8 and M9 form the mesh that the bumps
-# feed. The top straps are the block's supply pins.
+# feed. The top straps are the block's supply pins. M8 and M9 carry no
+# signal, so their straps are as wide as the layers allow (2 um), at the
+# 1 um spacing that wide straps need, on a 6 um
+# pitch: with 1.6 um straps on a 10 um pitch the ground rail dropped 2.6%
+# at the workload's power, most of it in the thin M9 between the seven
+# ground bumps and the syndrome macros.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Via cuts above M6 are spread to the spacing of the layout rules, which
 # is wider than the technology LEF asks for.

@@ -57,8 +57,8 @@ reason = "registers are word addressed and CONFIG and CLEAR use bits 0 to 2 and 
 
 # Bumps of the 50 um checkerboard over the block, as the power grid script places them
 [power.sources]
-VDD = [["M9", 27.620, 25.000], ["M9", 17.620, 25.000], ["M9", 27.620, 125.000], ["M9", 17.620, 125.000], ["M9", 77.620, 75.000], ["M9", 67.620, 75.000], ["M9", 127.620, 25.000], ["M9", 117.620, 25.000], ["M9", 127.620, 125.000], ["M9", 117.620, 125.000], ["M9", 177.620, 75.000], ["M9", 167.620, 75.000], ["M9", 227.620, 25.000], ["M9", 217.620, 25.000], ["M9", 227.620, 125.000], ["M9", 217.620, 125.000]]
-VSS = [["M9", 32.620, 75.000], ["M9", 22.620, 75.000], ["M9", 82.620, 25.000], ["M9", 72.620, 25.000], ["M9", 82.620, 125.000], ["M9", 72.620, 125.000], ["M9", 132.620, 75.000], ["M9", 122.620, 75.000], ["M9", 182.620, 25.000], ["M9", 172.620, 25.000], ["M9", 182.620, 125.000], ["M9", 172.620, 125.000], ["M9", 222.620, 75.000]]
+VDD = [["M9", 29.620, 25.000], ["M9", 23.620, 25.000], ["M9", 17.620, 25.000], ["M9", 29.620, 125.000], ["M9", 23.620, 125.000], ["M9", 17.620, 125.000], ["M9", 77.620, 75.000], ["M9", 71.620, 75.000], ["M9", 131.620, 25.000], ["M9", 125.620, 25.000], ["M9", 119.620, 25.000], ["M9", 131.620, 125.000], ["M9", 125.620, 125.000], ["M9", 119.620, 125.000], ["M9", 179.620, 75.000], ["M9", 173.620, 75.000], ["M9", 167.620, 75.000], ["M9", 227.620, 25.000], ["M9", 221.620, 25.000], ["M9", 227.620, 125.000], ["M9", 221.620, 125.000]]
+VSS = [["M9", 32.620, 75.000], ["M9", 26.620, 75.000], ["M9", 20.620, 75.000], ["M9", 80.620, 25.000], ["M9", 74.620, 25.000], ["M9", 68.620, 25.000], ["M9", 80.620, 125.000], ["M9", 74.620, 125.000], ["M9", 68.620, 125.000], ["M9", 128.620, 75.000], ["M9", 122.620, 75.000], ["M9", 182.620, 25.000], ["M9", 176.620, 25.000], ["M9", 170.620, 25.000], ["M9", 182.620, 125.000], ["M9", 176.620, 125.000], ["M9", 170.620, 125.000], ["M9", 230.620, 75.000], ["M9", 224.620, 75.000], ["M9", 218.620, 75.000]]
 
 # Clock-domain crossings, all inside the APB register block
 [[crossing]]
