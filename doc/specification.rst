@@ -388,3 +388,70 @@ ENGINES (1 to 3) is set after the first synthesis to the value that brings the p
 count nearest 48,000 among those that the workload's issue rate justifies. A third engine is
 taken only if a run shows a higher issue rate, because four read ports cannot feed three
 engines.
+
+ENGINES is 2. The issue rate is the same at one, two and three engines, because the two
+flip queues set the pace, and one engine would hold decoding to 4 half-iterations, which left
+5 of 3,000 blocks at 4e-3 uncorrected in the model. The block synthesizes to about 56,000
+cells, above the planned 48,000; the trial synthesis record in ``runs/`` gives the counts.
+
+RTL freeze and outline
+======================
+
+The RTL is frozen at commit 002ae08. Later changes need a reason from a report, a review
+finding or a failing test.
+
+The outline follows from the frozen netlist. At global placement after scan insertion the
+standard cells take 7,908 um2 and the macros 10,300 um2, and the taps about 0.5% of the core.
+At 52% utilization, less the taps, this asks for 35,354 um2 of core. With a 3:2 outline and a
+whole, even number of 0.27 um rows, the core is 568 rows high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 230.04
+     - 153.36
+     - 35,279
+   * - die (core plus 1.62 um and 1.08 um margins)
+     - 233.28
+     - 155.52
+     - 36,280
+
+Floorplan
+=========
+
+The six data macros stand in one row along the north edge, in three pairs whose pin edges
+face a shared channel (the left macro of a pair mirrored, FN, the right one N), so that each
+channel holds its pair's role multiplexers. The fill bus enters the row from the west and the
+drain bus leaves it to the east. The eight syndrome macros stand in a row in the south half,
+west of centre, between the front end at the west edge and the decode core in the middle. The
+flip queues, the data read-modify-write and the drain sit to the east, and the APB registers,
+the memory BIST and the clock root along the south edge. Data in (``in_*``), ``clk`` and
+``rst_n`` are on the west edge, data out (``out_*``) on the east, and APB, test and scan pins
+on the south.
+
+Signals route on M2 to M7, and clocks on M4 to M7. M7 runs vertically, and a third of its
+width lies in three vertical bands of equal width (25.92 um each, centred at 1/6, 1/2 and 5/6
+of the die width), reserved for the chip's feedthroughs, where the block puts no wire, strap
+or pin. M8 and M9 carry only power.
+
+The power grid has M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um, M7 straps
+between the bands, and an M8 and M9 mesh of 2 um straps on a 6 um pitch. The macros' M4
+supply bars are joined by M5 straps every 1.08 um over each macro. VDD and VSS bumps stand on
+a 50 um checkerboard that starts with VDD at (25 um, 25 um) of the die, and each bump feeds
+the M9 straps of its net under its 16 um pad. The static drop is held to 2.4% at the
+workload's power, which is the specification's 3% at 1.25 times that power.
+
+Clock trees
+===========
+
+``clk`` enters on the west edge and reaches the four root clock gates of the clock root,
+which drive the four group trees. The SRAMs' clock pins sit on the trees of their groups
+and are balanced with its registers. The APB domain has its own tree behind the clock
+multiplexer that selects ``pclk`` or group 3. The trees are built with a skew bound of 40 ps
+and estimated on M5 wires, and hold is repaired in every mode on these same trees, shift
+included.

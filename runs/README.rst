@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is at the slow corner in
+functional mode unless the row says otherwise, and hold at the fast corner. The records
+beside this file give the cause and fix of the runs that changed the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis, ENGINES 1, 2, 3
+     - ace5f0e
+     - synthesis
+     - -0.455 (estimate, ENGINES 2)
+     - -3,134
+     -
+     -
+     -
+     - 24,267 (ENGINES 2)
+     - trial_synthesis_engines.rst
+   * - Rebuilt update network, ENGINES 1, 2, 3
+     - e4f750c
+     - synthesis
+     - -0.161 (estimate, ENGINES 2)
+     -
+     -
+     -
+     -
+     - 17,948 (ENGINES 2)
+     - trial_synthesis_engines.rst
+   * - First placement (update network mid-rework)
+     - not committed
+     - placement
+     - +0.159
+     - 0
+     - -0.006 (ideal clocks)
+     - 226 tracks on 222 gcell edges
+     -
+     - 9,020
+     - placement_first.rst
+   * - First routed block (FP run before the group split)
+     - not committed
+     - GDS
+     - +0.145 (flow extraction)
+     - 0
+     - +0.0085
+     - 0 edges short of tracks
+     - 0
+     - 8,862
+     - signoff_first.rst
+   * - First whole sign-off, func variant
+     - 9717fab (configuration not yet committed)
+     - sign-off
+     - +0.195
+     - 0
+     - +0.0116
+     - 0 edges short of tracks
+     - 0 (markers only in stock rules)
+     - 8,263
+     - signoff_first.rst
+   * - Second whole sign-off, func variant (outline frozen, port buffers, crossings)
+     - debd550
+     - sign-off
+     - +0.166
+     - 0
+     - +0.0119
+     - 0 edges short of tracks
+     - 0
+     - 8,274
+     - signoff_first.rst
+   * - Third whole sign-off, func variant (wide M8 and M9): SIGNOFF PASS
+     - 1ff6ef7
+     - sign-off
+     - +0.066
+     - 0
+     - +0.0101
+     - 0 edges short of tracks (849 edges over the routing reserve)
+     - 0
+     - 8,247
+     - signoff_final.rst
