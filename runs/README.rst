@@ -89,3 +89,13 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,247
      - signoff_final.rst
+   * - Whole sign-off, shift variant: SIGNOFF PASS (power 31.4 mW, IR 0.94% VDD, 0.72% VSS)
+     - 9e5eb56
+     - sign-off
+     - +0.066
+     - 0
+     - +0.0101
+     - as above
+     - 0
+     - 8,247
+     - signoff_final.rst
