@@ -55,7 +55,7 @@ way and adds its cases here.
        the update queues have backpressure. Two engines, three only if a run shows a higher
        issue rate.
      - ``test=workload`` (issue rate, half-iteration lengths), trial synthesis at 1, 2 and 3
-       engines, one-read-per-port assertion (planned)
+       engines, one-read-per-port assertions in the update network and the syndrome store
    * - 5
      - The shift-group counter had no defined start. A tester timing ``scan_in`` for group
        0 could meet the edge of group 2 and leave a 0.5 ns path, and in four-state simulation
@@ -66,7 +66,7 @@ way and adds its cases here.
        phase output was rejected because a pin that changes every 1.25 ns cannot meet the
        2 ns scan budget.
      - ``test=shift``, chain-shift simulation of all 32 chains on the routed netlist aligned
-       only on ``scan_en`` (planned), four-state simulation (planned)
+       only on ``scan_en``, and the four-state simulation (both pass)
    * - 6
      - One port table for every mode cannot be met. In capture and BIST the APB domain runs
        at 1.25 ns against a 4.5 ns budget, scan pins have no clock outside shift, and
@@ -101,8 +101,10 @@ way and adds its cases here.
        bumps over that unit carry its whole shift charge at once. Static IR uses average
        power, which grouping does not change, so the shift IR run cannot show it.
      - costs margin
-     - Open, not yet built. Each unit's registers are to be spread over the four groups by
-       bank, and the group counts checked per bump area after placement.
+     - Open. The scheduler's flag arrays, the update network's four queues and the two flip
+       queues now take their own group clocks, but other units stay whole in one group.
+       Spreading each unit's registers by bank, and checking the group counts per bump area
+       after placement, are not built.
      - group count per bump area after placement (planned)
    * - 10
      - The IR result holds for one alignment of the bump checkerboard, but the slice is
