@@ -150,6 +150,13 @@ check: $(PNR)/5_place.odb
 	python3 scripts/check_floorplan.py --flow flow \
 	  --stitched $(PNR)/4_stitch.def --placed $(PNR)/5_place.def --reports $(REPORTS_DIR)
 
+# Hand-off views: abstract, parasitics, netlist and pin order of the final database
+.PHONY: handoff
+handoff: $(PNR)/handoff/megaclite_fec.lef
+
+$(PNR)/handoff/megaclite_fec.lef: $(call content,handoff,flow/handoff.tcl flow/setup.tcl) $(FINAL).odb
+	$(PNR_EXE) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+
 # Targets that the sign-off command does not measure, on the routed design
 .PHONY: check-implementation
 check-implementation: $(PNR)/timing.done
@@ -168,7 +175,7 @@ $(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
 
 # Sign-off of both power variants, then the project's own checks
 .PHONY: views signoff signoff-func signoff-shift
-views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS)
+views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) $(PNR)/handoff/megaclite_fec.lef
 
 signoff-func: views
 	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS)
