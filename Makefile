@@ -157,6 +157,14 @@ handoff: $(PNR)/handoff/megaclite_fec.lef
 $(PNR)/handoff/megaclite_fec.lef: $(call content,handoff,flow/handoff.tcl flow/setup.tcl) $(FINAL).odb
 	$(PNR_EXE) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
 
+# Liberty timing models, one session for each corner
+MODEL_LIBS := $(PNR)/handoff/megaclite_fec_ss.lib $(PNR)/handoff/megaclite_fec_ff.lib
+
+$(PNR)/handoff/megaclite_fec_%.lib: $(call content,timing_model,flow/timing_model.tcl constraints/func.sdc) $(PNR)/handoff/megaclite_fec.lef
+	MODEL_CORNER=$* $(PNR_EXE) -exit flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+handoff: $(MODEL_LIBS)
+
 # Targets that the sign-off command does not measure, on the routed design
 .PHONY: check-implementation
 check-implementation: $(PNR)/timing.done

@@ -118,8 +118,11 @@ Hand-off
 Every view is built by make from the final routed database. The GDS (``make gds``), the
 final netlist and DEF (``make eco``), the LEF abstract, the SPEF at the extraction's one RC
 set, a netlist written with it and the pin-order file (``make handoff``), the SDC of each mode
-(``constraints/``) and the IR maps (``doc/ir``) exist. The Liberty timing models by corner
-are not produced by the flow yet. The bump grid starts with VDD at
+(``constraints/``), the IR maps (``doc/ir``) and Liberty timing models at the slow and fast
+corners (``make handoff``, each corner in a session of its own, from the functional
+constraints without their driving cells) exist. The models leave out exceptions with
+``-through`` or ``-to``, so they can be tighter than the block, and they have not been
+compared with the block's own timing yet. The bump grid starts with VDD at
 (25 um, 25 um) of the die, and the three M7 bands lie at 25.92 to 51.84 um, 103.68 to
 129.60 um and 181.44 to 207.36 um from the die's west edge.
 
