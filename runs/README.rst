@@ -99,3 +99,13 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,247
      - signoff_final.rst
+   * - ``make -j2 signoff`` in a clean clone: SIGNOFF PASS in both variants, own checks pass
+     - 6147f29
+     - sign-off
+     - within 2% of the recorded figures
+     -
+     -
+     -
+     - 0
+     -
+     - signoff_final.rst

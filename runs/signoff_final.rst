@@ -71,3 +71,22 @@ cause of that loss has not been traced yet. The drop fell from 2.63% to 0.91% on
 The IR maps are in doc/ir (one picture for each rail and variant, 2 um squares coloured
 from no drop to the limit). The power of the macros rests on the specified figures, not on a
 model of the macros, so power and IR drop are estimates.
+
+Clean rebuild
+=============
+
+``make -j2 signoff`` in a fresh clone of commit 6147f29, with an empty build folder, rebuilt
+synthesis, the layout, the GDS and the hand-off views and ran both variants side by side and
+the own checks, in 31 min 49 s:
+
+::
+
+    SIGNOFF PASS megaclite_fec-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS megaclite_fec-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS four-state
+    floorplan and scan checks passed
+    PASS scan shift
+    implementation checks passed
+
+The record check compared the main figures with ``runs/signoff.csv`` and passed, so the
+rebuild repeats the recorded layout within 2%.
