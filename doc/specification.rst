@@ -330,7 +330,12 @@ Clocks, resets and modes
 
 The core clock passes four root clock gates in ``fec_clock_root``, one per shift group. Every
 register of the core, and in test modes every register of the APB domain, is clocked by
-one group. In functional, capture and BIST modes all four gates are open. In shift a two-bit
+one group. The core's register banks are spread over the groups by index in
+``fec_group_bank``: bit n of a bank is clocked by group (n + p) mod 4, where the phase p
+rotates from bank to bank, and entry n of an array of registers goes to group n mod 4 in the
+same way. Each unit therefore holds all four groups wherever it is placed. Synchronizers, the
+SRAMs and the registers that cross into the APB domain stay whole on one group. In
+functional, capture and BIST modes all four gates are open. In shift a two-bit
 counter on the ungated clock opens one gate per edge in turn, so each group shifts at
 200 MHz. The counter is held at group 0 while ``scan_en`` is low, so the first ``clk`` edge
 after ``scan_en`` rises clocks group 0 and edge n clocks group n mod 4.
@@ -378,6 +383,16 @@ Scan replaces every flop but the reset synchronizers and the shift-enable counte
 scan flop after synthesis, and stitches 32 chains, eight per group, by location. Chain k
 belongs to group k / 8, and ``scan_in[k]`` and ``scan_out[k]`` are its ends.
 
+The groups exist to share out the shift charge under each bump, not only over the block. A
+scan flop belongs to the area of its nearest VDD bump and to that of its nearest VSS bump at
+the hand-off alignment. In every area that holds 300 scan flops or more, no group may hold
+more than 30% of the area's flops. One scan flop (SDFHx1, typical corner) draws about
+1.8 fC from each rail on a clock edge, so an area of average density (about 1,210 flops)
+balanced over four groups puts 0.55 pC on its bump per edge. An area of fewer than 300 flops
+draws no more than that even with all its flops in one group, so it is exempt, and 30% allows
+1.2 times the balanced charge, two standard deviations of a random spread above 25% at 300
+flops. The group totals over the block stay within 2% of each other.
+
 Memory BIST runs a March C- test on all 14 macros in parallel through multiplexers inside the
 SRAM wrappers and reports through ``bist_done`` and ``bist_fail``.
 
@@ -398,7 +413,11 @@ RTL freeze and outline
 ======================
 
 The RTL is frozen at commit 002ae08. Later changes need a reason from a report, a review
-finding or a failing test.
+finding or a failing test. One change followed: the register banks were spread over the
+shift groups by index, because the groups had been assigned by unit and the flops under one
+bump could fire on one edge in four (design review, case 9). It changes no function, and each
+changed module was proved sequentially equal to its frozen version with the four group clocks
+tied together.
 
 The outline follows from the frozen netlist. At global placement after scan insertion the
 standard cells take 7,908 um2 and the macros 10,300 um2, and the taps about 0.5% of the core.

@@ -10,7 +10,7 @@ module fec_data_path_tb;
   localparam int MAX_FLIPS = 256;
 
   logic clk = 1'b0;
-  logic [1:0] clk_queue;
+  logic [3:0] clk_group;
   logic rst_n = 1'b0;
   int   cycle = 0;
 
@@ -101,7 +101,7 @@ module fec_data_path_tb;
   logic [5:0][127:0]   bist_sp_rdata;
   logic [7:0][63:0]    bist_tp_rdata;
 
-  assign clk_queue = {2{clk}};
+  assign clk_group = {4{clk}};
 
   fec_front_end u_front_end (.*);
 

@@ -66,10 +66,7 @@ module fec_decode_core_tb;
   fec_scheduler #(
     .ENGINES (ENGINES)
   ) u_scheduler (
-    .clk                         (clk),
-    .clk_rows                    (clk),
-    .clk_cols                    (clk),
-    .clk_protect                 (clk),
+    .clk_group                   ({4{clk}}),
     .rst_n                       (rst_n),
     .decode_start                (decode_start),
     .fill_row_flags              (fill_row_flags),
@@ -112,7 +109,7 @@ module fec_decode_core_tb;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     fec_bdd_engine u_engine (
-      .clk                   (clk),
+      .clk_group             ({4{clk}}),
       .rst_n                 (rst_n),
       .issue_valid           (issue_valid[e]),
       .issue_index           (issue_index[e]),
@@ -132,8 +129,7 @@ module fec_decode_core_tb;
   fec_update_network #(
     .ENGINES (ENGINES)
   ) u_update_network (
-    .clk                         (clk),
-    .clk_macro                   ({4{clk}}),
+    .clk_group                   ({4{clk}}),
     .rst_n                       (rst_n),
     .active_rows                 (active_rows),
     .target_rows                 (target_rows),

@@ -95,7 +95,7 @@ module fec_periphery_tb;
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .clk          (clk_group[1]),
+    .clk_group    ({4{clk_group[1]}}),
     .rst_n        (core_rst_n),
     .block_done   (block_done),
     .block_status (block_status),
@@ -121,7 +121,7 @@ module fec_periphery_tb;
   logic         bist_fail;
 
   fec_mbist u_mbist (
-    .clk         (clk_group[2]),
+    .clk_group   ({4{clk_group[2]}}),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .bist_en     (bist_en),
