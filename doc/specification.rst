@@ -334,8 +334,10 @@ one group. The core's register banks are spread over the groups by index in
 ``fec_group_bank``: bit n of a bank is clocked by group (n + p) mod 4, where the phase p
 rotates from bank to bank, and entry n of an array of registers goes to group n mod 4 in the
 same way. Each unit therefore holds all four groups wherever it is placed. Synchronizers, the
-SRAMs and the registers that cross into the APB domain stay whole on one group. In
-functional, capture and BIST modes all four gates are open. In shift a two-bit
+SRAMs and the control registers that cross into the APB domain stay whole on one group. The
+core side of the APB registers is spread over groups 0 to 2 only, because group 3 also clocks
+the 64 flops of the APB domain in test modes and the two sit side by side. In functional,
+capture and BIST modes all four gates are open. In shift a two-bit
 counter on the ungated clock opens one gate per edge in turn, so each group shifts at
 200 MHz. The counter is held at group 0 while ``scan_en`` is low, so the first ``clk`` edge
 after ``scan_en`` rises clocks group 0 and edge n clocks group n mod 4.

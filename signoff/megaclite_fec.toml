@@ -78,7 +78,7 @@ reason = "fetch request fields held stable while the request toggle crosses; the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.fetch_data", "u_apb_regs.fetch_error"]
+from = ["u_apb_regs.u_fetch_data.*", "u_apb_regs.fetch_error"]
 reason = "fetched counter value held by the core until the next request; the APB side reads it on the synchronized acknowledge"
 
 [[crossing]]
