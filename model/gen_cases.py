@@ -115,6 +115,11 @@ def half_iteration_chain():
     return errors
 
 
+# Row 137's four errors decode to flips at 134 and 19. Column 134 holds no error, so it is zero
+# and protects, while the error at (60, 19) keeps column 19 from protecting, and column 134 alone
+# rejects the decode
+PROTECTED_COLUMN = [(137, 5), (137, 8), (137, 40), (137, 170), (60, 19)]
+
 STALE_SYNDROMES = stale_syndromes()
 HALF_ITERATION_CHAIN = half_iteration_chain()
 FLIP_PRESSURE = flip_pressure()
@@ -130,6 +135,7 @@ DIRECTED = [
     ("stale_syndromes", STALE_SYNDROMES),
     ("half_iteration_chain", HALF_ITERATION_CHAIN),
     ("flip_pressure", FLIP_PRESSURE),
+    ("protected_column", PROTECTED_COLUMN),
 ]
 
 

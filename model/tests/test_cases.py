@@ -3,7 +3,9 @@ import os
 
 import gen_cases
 from beats import read_hex
+from bdd import bdd_decode
 from decoder import Config, decode
+from gf import h_column
 
 NAMES = ["workload", "directed", "stall_off", "heavy", "incomplete", "stall", "cut"]
 KINDS = ["in", "out", "status"]
@@ -109,3 +111,24 @@ def test_stale_syndromes_reach_every_group():
     assert result.status.success and len(records) == 3
     assert records[0].accepted == 256 - len(active)
     assert records[2].issued == records[2].accepted == len(active)
+
+
+def test_protected_column_rejects_alone():
+    """Row 137 would miscorrect at columns 134 and 19. Only column 134 protects, so the decode is
+    rejected in half-iteration 0, and without rejection it would be accepted."""
+    errors = {}
+    for row, column in gen_cases.PROTECTED_COLUMN:
+        errors.setdefault(row, []).append(column)
+    syndrome = 0
+    for column in errors[137]:
+        syndrome ^= h_column(column)
+    assert sorted(bdd_decode(syndrome)) == [19, 134]
+    assert all(134 not in columns for columns in errors.values())
+    assert 19 in errors[60]
+    block = gen_cases.directed_blocks()["protected_column"]
+    result = decode(block)
+    first = result.half_iterations[0]
+    assert first.rejected == 1 and first.accepted == 1
+    assert result.status.success and result.status.half_iterations == 2
+    without = decode(block, Config(reject=False))
+    assert without.half_iterations[0].rejected == 0 and without.half_iterations[0].accepted == 2
