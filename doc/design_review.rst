@@ -101,19 +101,22 @@ way and adds its cases here.
        bumps over that unit carry its whole shift charge at once. Static IR uses average
        power, which grouping does not change, so the shift IR run cannot show it.
      - costs margin
-     - Open. The scheduler's flag arrays, the update network's four queues and the two flip
-       queues now take their own group clocks, but other units stay whole in one group.
-       Spreading each unit's registers by bank, and checking the group counts per bump area
-       after placement, are not built.
-     - group count per bump area after placement (planned)
+     - Fixed. Every unit's register banks are spread over the four groups by bit or entry
+       index, so each region holds all four. In every bump area of 300 scan flops or more the
+       largest group now holds at most 28.1% (it was up to 88.8%), and the largest charge of
+       one shift edge on a bump fell from 2.07 to 1.40 pC.
+     - ``make check-bumps`` on the placed and routed layouts (*Shift groups per bump area*
+       in ``runs/``)
    * - 10
      - The IR result holds for one alignment of the bump checkerboard, but the slice is
        placed sixteen times, and a copy at another offset can see VSS where the run had VDD.
      - blocks sign-off
-     - The bump origin and polarity are part of the hand-off (*Megaclite-FEC integration
-       notes*). Placement offsets must be multiples of 100 um in x and y, or IR sign-off is
-       rerun for each alignment.
-     - static IR runs of both workloads at the hand-off origin
+     - Fixed. The static drop was run at the alignments that a sheet model of the mesh ranks
+       worst for each rail, which abutted slices also reach. The worst is 1.50% (VDD,
+       decoding) against 2.4%, so the slices may be placed at any offset, and the
+       integration notes quote that figure.
+     - static IR runs of both workloads at the hand-off and the two worst alignments
+       (*Static drop against bump alignment* in ``runs/``)
 
 The first review also recomputed and found sound the area sums (about 10,300 um2 of macros,
 a core near 230 x 153 um at 52%), 3% at 1.25 times power as 2.4% at the workload's power, the
