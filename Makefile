@@ -35,7 +35,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILE)
 # Layout stages
 # Each stage reads the database of the one before and writes its own, so a
 # change to one script reruns only that stage and those after it.
-.PHONY: floorplan place cts route eco timing gds picture picture-routed check
+.PHONY: floorplan place cts route eco timing gds picture check
 
 floorplan: $(PNR)/1_floorplan.odb
 place: $(PNR)/5_place.odb
@@ -126,44 +126,121 @@ $(GDS): $(call content,gds,flow/stream.py) $(FINAL).odb
 	  -rd empty_cells='fakeram_* fakeregfile_*' \
 	  -rd out_file=$@ 2>&1 | tee $(LOGS)/gds.log
 
-# Layout picture of the routed block
-picture-routed: $(PNR)/megaclite_fec_routed.png
+# Layout pictures
+# Cells by unit and scan flops by shift group are drawn from the final DEF,
+# with the wires of the routed block beside them.
+.PHONY: pictures
+PICTURES := doc/layout.png doc/layout_groups.png doc/layout_routed.png
+PICTURE_WIDTH := 720
 
-$(PNR)/megaclite_fec_routed.png: $(call content,megaclite_fec_routed,flow/picture.tcl) $(FINAL).odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ \
+pictures: $(PICTURES)
+
+doc/layout.png: $(call content,layout_units,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
+	python3 scripts/draw_layout.py $(FINAL).def $@ --colour-by unit --width $(PICTURE_WIDTH) \
+	  2>&1 | tee $(LOGS)/picture_units.log
+
+doc/layout_groups.png: $(call content,layout_groups,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
+	python3 scripts/draw_layout.py $(FINAL).def $@ --colour-by group --width $(PICTURE_WIDTH) \
+	  2>&1 | tee $(LOGS)/picture_groups.log
+
+doc/layout_routed.png: $(call content,layout_routed,flow/picture.tcl) $(FINAL).odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ IMAGE_WIDTH=1200 \
 	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_routed.log
 
-# Small picture of the routed block for the README
-doc/layout.png: $(call content,layout_png,flow/picture.tcl) $(FINAL).odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ IMAGE_WIDTH=720 \
-	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_readme.log
-
-# Layout picture, drawn from the placed DEF
+# The placed design by unit, while working on the floorplan
 picture: $(PNR)/megaclite_fec_place.png
 
-$(PNR)/megaclite_fec_place.png: $(call content,megaclite_fec_place,flow/picture.tcl) $(PNR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR)/5_place.def IMAGE_FILE=$@ \
-	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+$(PNR)/megaclite_fec_place.png: $(call content,megaclite_fec_place,scripts/draw_layout.py scripts/check_floorplan.py) $(PNR)/5_place.odb
+	python3 scripts/draw_layout.py $(PNR)/5_place.def $@ --colour-by unit 2>&1 | tee $(LOGS)/picture.log
+
+# IR maps of both power variants, from the voltage reports of their sign-off runs.
+# The final DEF must be the one that sign-off analysed, and the script stops if
+# the report names instances that it does not have.
+.PHONY: ir-maps
+SIGNOFF_RUNS ?= build/signoff
+IR_MAPS := $(foreach variant,func shift,doc/ir/$(variant)_vdd.png doc/ir/$(variant)_vss.png)
+IR_MAP = python3 scripts/ir_map.py --limits signoff/megaclite_fec.limits.toml --sources signoff/megaclite_fec.toml \
+	--def $(FINAL).def
+
+ir-maps: $(IR_MAPS)
+
+doc/ir/func_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-func/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VDD drop, decoding at 4e-3 (func)"
+
+doc/ir/func_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-func/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VSS drop, decoding at 4e-3 (func)"
+
+doc/ir/shift_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VDD drop, scan shift (shift)"
+
+doc/ir/shift_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VSS drop, scan shift (shift)"
 
 # Floorplan and scan targets on the placed design
 check: $(PNR)/5_place.odb
 	python3 scripts/check_floorplan.py --flow flow \
 	  --stitched $(PNR)/4_stitch.def --placed $(PNR)/5_place.def --reports $(REPORTS_DIR)
 
-# Hand-off views: abstract, parasitics, netlist and pin order of the final database
-.PHONY: handoff
-handoff: $(PNR)/handoff/megaclite_fec.lef
+# Shift groups under each supply bump, placed and, once routed, final
+.PHONY: check-bumps
+check-bumps: $(PNR)/5_place.odb
+	python3 scripts/check_bump_groups.py $(PNR)/5_place.def $(wildcard $(FINAL).def)
 
-$(PNR)/handoff/megaclite_fec.lef: $(call content,handoff,flow/handoff.tcl flow/setup.tcl) $(FINAL).odb
-	$(PNR_EXE) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+# Hand-off views of the final database, in the folder that chip integration receives
+HANDOFF ?= $(PNR)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/megaclite_fec,.lef .v .pins)
+HANDOFF_SPEF := $(HANDOFF)/megaclite_fec_ss.spef $(HANDOFF)/megaclite_fec_ff.spef
+HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF)/megaclite_fec_$(mode).sdc)
 
-# Liberty timing models, one session for each corner
-MODEL_LIBS := $(PNR)/handoff/megaclite_fec_ss.lib $(PNR)/handoff/megaclite_fec_ff.lib
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/megaclite_fec.gds
 
-$(PNR)/handoff/megaclite_fec_%.lib: $(call content,timing_model,flow/timing_model.tcl constraints/func.sdc) $(PNR)/handoff/megaclite_fec.lef
-	MODEL_CORNER=$* $(PNR_EXE) -exit flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+# Abstract, netlist and pin order, from one session
+$(HANDOFF_VIEWS) &: $(call content,handoff,flow/handoff.tcl flow/setup.tcl) $(FINAL).odb
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) $(PNR_EXE) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+
+# Parasitics of both corners, by sign-off's extraction of the final DEF
+$(HANDOFF_SPEF) &: $(call content,handoff_spef,flow/handoff_spef.tcl) $(FINAL).odb
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) DEF_FILE=$(FINAL).def \
+	  openroad -no_init -exit flow/handoff_spef.tcl 2>&1 | tee $(LOGS)/handoff_spef.log
+
+# Constraints of each mode, written behind the built tree
+$(HANDOFF)/megaclite_fec_%.sdc: $(call content,handoff_sdc,flow/handoff_sdc.tcl flow/setup.tcl \
+		$(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb $(HANDOFF)/megaclite_fec_ss.spef
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* SDC_FILE=constraints/$*.sdc \
+	  $(PNR_EXE) -exit flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/megaclite_fec.gds: $(GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The abstract against the routed layout and the pin order
+check-handoff: $(HANDOFF)/megaclite_fec.lef
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/megaclite_fec.lef --def $(FINAL).def \
+	  --pin-order $(HANDOFF)/megaclite_fec.pins
+
+# Liberty timing models, one session for each mode and corner
+# Shift has models of its own, since the scan pins are timed only there.
+MODEL_MODES := func shift
+MODEL_CORNERS := ss ff
+MODEL_LIBS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/megaclite_fec_$(mode)_$(corner).lib))
+MODEL_WORK := $(PNR)/timing_model
+
+$(HANDOFF)/megaclite_fec_%.lib: $(call content,timing_model,flow/timing_model.tcl \
+		$(addprefix constraints/,$(addsuffix .sdc,$(MODEL_MODES)))) $(FINAL).odb $(HANDOFF_SPEF)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	MODEL_MODE=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) MODEL_INPUT=$(FINAL).odb \
+	  MODEL_SPEF=$(HANDOFF)/megaclite_fec_$(word 2,$(subst _, ,$*)).spef MODEL_FILE=$@ MODEL_WORK=$(MODEL_WORK) $(PNR_EXE) -exit flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 
 handoff: $(MODEL_LIBS)
+
+# The models against the routed block's own port timing
+.PHONY: check-timing-model
+check-timing-model: $(MODEL_LIBS)
+	python3 scripts/check_timing_model.py --models $(HANDOFF) --odb $(FINAL).odb --spef $(HANDOFF) --work $(MODEL_WORK)/check \
+	  --modes $(MODEL_MODES) --corners $(MODEL_CORNERS) --pnr-exe $(PNR_EXE) --threads $(THREADS)
 
 # Targets that the sign-off command does not measure, on the routed design
 .PHONY: check-implementation
@@ -183,7 +260,7 @@ $(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
 
 # Sign-off of both power variants, then the project's own checks
 .PHONY: views signoff signoff-func signoff-shift
-views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) $(PNR)/handoff/megaclite_fec.lef
+views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) $(HANDOFF)/megaclite_fec.lef
 
 signoff-func: views
 	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS)
@@ -191,4 +268,4 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS)
 
-signoff: signoff-func signoff-shift check check-implementation scan-sim four-state
+signoff: signoff-func signoff-shift check check-bumps check-implementation check-handoff check-timing-model scan-sim four-state

@@ -80,8 +80,8 @@ class Def:
             words = statement.split()
             if not words:
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] in (
-                    "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
+            # A routed DEF also has sections that are not read here (NONDEFAULTRULES)
+            if words[0] == "END" and len(words) > 1:
                 section = None
                 words = words[2:]
                 if not words:
@@ -438,7 +438,7 @@ class Netlist:
             if self.is_gate(source):
                 leaf = leaf or source
                 gate_clock = self.pin_net.get((source, "CLK"))
-                if self.driver.get(gate_clock) == ("PIN", "clk"):
+                if self.below_clock_port(gate_clock):
                     return leaf, source
                 pending.append(gate_clock)
             else:
@@ -446,6 +446,17 @@ class Netlist:
                     if direction == "INPUT" and (source, other_pin) in self.pin_net:
                         pending.append(self.pin_net[(source, other_pin)])
         return None, None
+
+    def below_clock_port(self, net):
+        """True for the clk port's net and for nets of a buffer tree under it (after clock tree synthesis)."""
+        while net in self.driver:
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin == "clk"
+            if not re.match(r"(CK)?(BUF|INV)|HB", self.master(source)):
+                return False
+            net = self.pin_net.get((source, "A"))
+        return False
 
     def scan_targets(self, net):
         """SI pins, lockup latches and ports that a net reaches through buffers."""
