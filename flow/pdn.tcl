@@ -27,8 +27,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# M8 and M9 straps
+# PDN_TOP_WIDTH and PDN_TOP_PITCH override their width and pitch for a
+# study of the grid. VDD and VSS straps alternate, and the spacing between
+# them is half the pitch less the width.
+set top_width [expr {[info exists ::env(PDN_TOP_WIDTH)] ? $::env(PDN_TOP_WIDTH) : 2.0}]
+set top_pitch [expr {[info exists ::env(PDN_TOP_PITCH)] ? $::env(PDN_TOP_PITCH) : 6.0}]
+set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $top_width -spacing $top_spacing \
+    -pitch $top_pitch -offset 1.0
+}
 
 # Via cuts above M6 are spread to the spacing of the layout rules, which
 # is wider than the technology LEF asks for.

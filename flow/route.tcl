@@ -23,8 +23,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_electrical
 
-# Setup repair keeps every buffer, hold buffers of every mode included
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+# Setup repair keeps every buffer, hold buffers of every mode included. It
+# aims at 100 ps in hand: with a small margin a run that reaches global route
+# just above it is left unrepaired, and the final slack then follows the
+# placement's noise rather than the design.
+repair_timing -setup -setup_margin 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -109,3 +109,14 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      -
      - signoff_final.rst
+   * - Power grid study: M8 and M9 at 2 um / 6 um and 1.6 um / 10 um on one netlist, then
+       the route-stage setup margin at 100 ps on both (``build/grid_study``)
+     - b95e18b with ``flow/pdn.tcl`` taking the strap width and pitch (margin 100 in a copy)
+     - final timing
+     - +0.054 and +0.152 (margin 10), +0.229 and +0.228 (margin 100)
+     - 0
+     - +0.011 at least
+     - 0 edges short of tracks (876 and 745 over the reserve)
+     - 0
+     -
+     - power_grid_setup.rst
