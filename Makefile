@@ -260,12 +260,15 @@ $(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
 
 # Sign-off of both power variants, then the project's own checks
 .PHONY: views signoff signoff-func signoff-shift
-views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) $(HANDOFF)/megaclite_fec.lef
+views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) handoff
+
+# SIGNOFF_OPTIONS takes --release or --record
+SIGNOFF_OPTIONS ?=
 
 signoff-func: views
-	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS)
+	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 signoff-shift: views
-	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS)
+	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 signoff: signoff-func signoff-shift check check-bumps check-implementation check-handoff check-timing-model scan-sim four-state

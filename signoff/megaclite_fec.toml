@@ -93,3 +93,54 @@ scheme = "other"
 modes = ["capture", "bist"]
 from = ["apb_paddr", "apb_penable", "apb_psel", "apb_pwrite", "apb_pwdata"]
 reason = "the APB pins are held idle in test modes (interface, Test port), so nothing crosses into the APB registers there"
+
+# The project's own checks, each seen to fail on a planted fault. The layout
+# stages are not redone: make takes the routed databases as they are.
+[[fault]]
+name = "floorplan_macro_moved"
+build = "python3 tests/faults/move_macro.py build/pnr/5_place.def"
+command = "make -o build/pnr/5_place.odb check"
+says = "FAIL keep-outs"
+needs = ["build/pnr/4_stitch.def", "build/pnr/5_place.def"]
+
+[[fault]]
+name = "bumps_one_shift_group"
+build = "python3 tests/faults/one_shift_group.py build/pnr/5_place.def"
+command = "make -o build/pnr/5_place.odb check-bumps"
+says = "FAIL bump groups"
+needs = ["build/pnr/5_place.def"]
+
+[[fault]]
+name = "implementation_all_slvt"
+build = "python3 tests/faults/all_slvt.py build/pnr/9_4_eco_func.def"
+command = "make -o build/pnr/timing.done check-implementation"
+says = "FAIL SLVT share"
+needs = ["build/pnr/9_4_eco_func.def", "build/pnr/4_stitch.def", "build/pnr/logs/timing_shift.log"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_chain.py build/pnr/9_4_eco_func.v"
+command = "make -o build/pnr/9_4_eco_func.odb scan-sim"
+says = "FAIL scan shift"
+needs = ["build/pnr/9_4_eco_func.v"]
+
+[[fault]]
+name = "four_state_lost_reset"
+patch = "tests/faults/four_state_lost_reset.patch"
+command = "make four-state"
+says = "FAIL four-state"
+
+[[fault]]
+name = "abstract_band_blocked"
+build = "python3 tests/faults/block_band.py build/pnr/handoff/megaclite_fec.lef"
+command = "make -o build/pnr/handoff/megaclite_fec.lef check-handoff"
+says = "FAIL M7 bands"
+needs = ["build/pnr/handoff/megaclite_fec.lef", "build/pnr/handoff/megaclite_fec.pins", "build/pnr/9_4_eco_func.def"]
+
+# The fast functional model stands in for the slow one
+[[fault]]
+name = "timing_model_fast_as_slow"
+build = "cp build/pnr/handoff/megaclite_fec_func_ff.lib build/pnr/handoff/megaclite_fec_func_ss.lib"
+command = "make -o build/pnr/handoff/megaclite_fec_func_ss.lib -o build/pnr/handoff/megaclite_fec_func_ff.lib -o build/pnr/handoff/megaclite_fec_shift_ss.lib -o build/pnr/handoff/megaclite_fec_shift_ff.lib check-timing-model"
+says = "TIMING MODEL FAIL"
+needs = ["build/pnr/handoff/megaclite_fec_func_ss.lib", "build/pnr/handoff/megaclite_fec_func_ff.lib", "build/pnr/handoff/megaclite_fec_shift_ss.lib", "build/pnr/handoff/megaclite_fec_shift_ff.lib", "build/pnr/handoff/megaclite_fec_ss.spef", "build/pnr/handoff/megaclite_fec_ff.spef", "build/pnr/9_4_eco_func.odb"]
