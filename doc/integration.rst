@@ -6,8 +6,8 @@ Megaclite-FEC integration notes
 times, once per 53.125 Gb/s stream. Each copy takes 64-bit tiles from its equalizer on the west
 edge and gives the corrected stream to the framer from the east edge, exactly 2,056 core cycles
 after each block's first beat. The copies are independent, and each has its own clock, reset,
-APB and test pins. The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze for 52%
-utilization. The estimate is a core of about 230 x 153 um, and the LEF gives the final size.
+APB and test pins. The die is 233.28 x 155.52 um (3:2, wider than tall), fixed at RTL freeze
+for 52% utilization.
 
 The behaviour at the ports and registers is in *Megaclite-FEC interface*, and the decoding,
 block timing and modes are in *Megaclite-FEC decoder slice*. These notes cover what the chip
@@ -52,6 +52,14 @@ asynchronous to ``clk``. Every crossing between them is synchronized inside the 
 chip needs no timing relation between the two. In the test modes the APB domain runs on shift
 group 3 of ``clk`` and ``pclk`` is not used.
 
+Both clocks enter as ideal clocks at their ports, and the block's own trees take them to the
+registers. The port budgets in the table above do not count from the port. They count from
+the clock at one register near the mean arrival of that clock's registers, which the
+hand-off SDC names with ``-reference_pin`` and whose arrival its header gives. In the
+released layout ``clk`` reaches its registers at a mean of 373 ps at SS and 204 ps at FF,
+and ``pclk`` at 188 ps and 103 ps. The chip balances the equalizer's and the framer's clocks
+to that insertion delay, and the Liberty models include it in their arcs.
+
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each can be asserted at any
 time and is released inside the block through a synchronizer of its own domain. Either can be
 applied alone in mid-traffic, and *Megaclite-FEC interface* (Resets) says what each port does
@@ -72,12 +80,14 @@ feedthrough bands). It is designed for VDD and VSS bumps directly over the block
 grid in a checkerboard, landing on the M9 mesh.
 
 The IR analysis feeds each rail at the bump positions over the block, so its result holds
-for one alignment of the bumps. That alignment is a parameter of the hand-off, given as the
-bump origin (the position of one VDD bump from the block's lower-left corner). With the 50 um
-checkerboard it fixes the place and the polarity of every bump over the block. The sixteen
-copies must be placed at offsets from that alignment that are multiples of 100 um in x and in
-y, which keep every VDD bump on a VDD position. A copy at any other offset, or mirrored or
-rotated, sees a different set of bumps and needs its own IR run.
+for one alignment of the bumps. The hand-off alignment is given as the bump origin, the
+position of one VDD bump from the block's lower-left corner, which is (25 um, 25 um). With the
+50 um checkerboard it fixes the place and the polarity of every bump over the block. The
+static drop was also run at the alignments that put the block's hot spots farthest from the
+bumps of each rail, which abutted copies reach. The worst found was 1.50% (VDD, sustained
+decoding), against 2.4% (*Static drop against bump alignment* in ``runs/``). The sixteen
+copies may therefore be placed at any offset from the hand-off alignment, abutted or not. A
+mirrored or rotated copy changes which straps lie under each bump, and needs its own IR run.
 
 The static IR-drop limit is shared between the levels of the hierarchy, because drops in
 series add. The block's own share is the specification's 3% per rail at 1.25 times power
@@ -91,10 +101,11 @@ Feedthrough bands
 
 A third of the M7 tracks over the block is kept for chip wires between the equalizers and the
 host side. M7 runs vertically, and the reserved tracks lie in three vertical bands of equal
-width across the full height of the block, each about a ninth of its width (about 25 um at
-the estimated size). The block puts no wire, strap or pin in a band, so chip wires cross the
-block there on M7 from the south edge to the north edge. The LEF obstructs M7 everywhere
-outside the bands. The band positions are set by the floorplan.
+width across the full height of the block, each a ninth of its width: from 25.92 to 51.84 um,
+103.68 to 129.60 um and 181.44 to 207.36 um from the die's west edge. The block puts no wire,
+strap or pin in a band, so chip wires cross the block there on M7 from the south edge to the
+north edge. The abstract obstructs M7 everywhere outside the bands and leaves the bands open
+over the full height.
 
 Test
 ====
@@ -105,8 +116,13 @@ gates in turn, one per shift group, so each group shifts at 200 MHz and the grou
 1.25 ns apart. Counting the first ``clk`` edge after ``scan_en`` rises as edge 0, edge n clocks
 group n mod 4. There are 32 scan chains, eight per group, and chain k (``scan_in[k]`` to
 ``scan_out[k]``) belongs to group k / 8 (rounded down). Chain 12, for example, is in group 1
-and shifts on edges 1, 5, 9 and so on, and its pins are timed against those edges. The chain
-lengths and their cell order can be read from the final netlist.
+and shifts on edges 1, 5, 9 and so on, and its pins are timed against those edges. Every
+unit's registers are spread over the four groups by index, so the flops under each bump fire
+on all four edges in turn and no bump carries more than 1.4 pC of shift charge in one edge.
+The chains are stitched by location and hold 271 to 276 flops each. Their cell order can be
+read from the final netlist. The shift constraints of the hand-off set the group clocks as
+clocks generated at the root gates, so the chip's own shift constraints must time each chain
+against the edges of its group, as the block's do.
 
 In capture and in memory BIST all four groups are clocked on every edge. For BIST the chip
 sets ``test_mode`` and ``bist_en`` under the mode pin rule, runs ``clk`` until ``bist_done``
@@ -115,40 +131,57 @@ rises, and then reads ``bist_fail``. BIST covers all 14 macros in parallel.
 Hand-off
 ========
 
-Every view is built by make from the final routed database. The GDS (``make gds``), the
-final netlist and DEF (``make eco``), the LEF abstract, the SPEF at the extraction's one RC
-set, a netlist written with it and the pin-order file (``make handoff``), the SDC of each mode
-(``constraints/``), the IR maps (``doc/ir``) and Liberty timing models at the slow and fast
-corners (``make handoff``, each corner in a session of its own, from the functional
-constraints without their driving cells) exist. The models leave out exceptions with
-``-through`` or ``-to``, so they can be tighter than the block, and they have not been
-compared with the block's own timing yet. The bump grid starts with VDD at
-(25 um, 25 um) of the die, and the three M7 bands lie at 25.92 to 51.84 um, 103.68 to
-129.60 um and 181.44 to 207.36 um from the die's west edge.
+``make handoff`` builds every view from the final routed database into ``build/pnr/handoff``,
+and ``make signoff`` builds and checks them.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block with its SRAM macros
-   * - LEF
-     - outline, pins, M1 to M7 obstructions with the three bands left open, VDD and VSS on M9
-   * - Liberty
-     - timing model of the ports at the slow (SS, 0.63 V, 100 C) and fast (FF) corners
-   * - netlist
-     - the final Verilog netlist, with scan
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - the block's constraints for each mode (``func``, ``shift``, ``capture``, ``bist``)
-   * - pin order
-     - edge, layer and position of every pin
-   * - bump alignment
-     - bump origin and polarity used by the IR analysis
-   * - IR maps
-     - static drop on VDD and VSS for the decoding and shift workloads
+   * - ``megaclite_fec.gds``
+     - the signed-off layout. The SRAM macros are empty cells, because the kit has no layout
+       for them.
+   * - ``megaclite_fec.lef``
+     - outline (233.28 x 155.52 um, class BLOCK), the 318 signal pins on the edges and layers
+       of the pin order, VDD and VSS as the M9 straps, M1 to M9 obstructed over the die except
+       the three M7 bands, which stay open over the full height
+   * - ``megaclite_fec.v``
+     - the final netlist with scan, without fill, tap and decap cells, which have no signal pin
+       and stay in the GDS
+   * - ``megaclite_fec_ss.spef``, ``megaclite_fec_ff.spef``
+     - parasitics for the slow and fast corners, extracted as sign-off extracts. ASAP7 has a
+       single extraction rule set, so the two files hold the same extraction.
+   * - ``megaclite_fec_func_ss.lib``, ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
+     - timing models of the ports in functional and shift mode, at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), each written in a session of its own from that corner's SPEF and the
+       mode's constraints without driving cells
+   * - ``megaclite_fec_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - the constraints of each mode, written once the clock trees stand. They need no script
+       of the block's and read in plain OpenSTA.
+   * - ``megaclite_fec.pins``
+     - one line per signal pin: name, direction, edge, layer, offset along the edge (from the
+       south end of the west and east edges and from the west end of the south edge) and
+       centre x and y from the die's lower-left corner
 
-The SRAM macros have only a typical timing view, so the timing of paths through them in the
-Liberty model is an estimate at both corners.
+The models were compared with the routed block's own timing by ``make check-timing-model``:
+every input setup and hold arc, every clock-to-output arc and the minimum periods, for both
+modes at both corners, at two slews and loads, agree within 3 ps (worst 1.3 ps). Their arcs
+carry no clock uncertainty, so the chip applies its own. Setup and hold arcs already hold the
+block's derates. Clock-to-output arcs do not, so the chip must derate the block's instance as
+it derates any cell (0.95 early and 1.05 late in the block's own constraints).
+
+What the views leave out:
+
+- capture and BIST modes have constraints but no Liberty model, because their pins are static
+  or held idle there;
+- the models give the reset, APB and scan pins of the other modes clocked arcs, where the
+  block only bounds them (one-period limits without hold). The chip bounds or false-paths
+  them as the block's constraints do;
+- the SRAMs have a typical timing view only, so paths through them are derated estimates at
+  both corners;
+- the abstract has no antenna data;
+- with the kit's Liberty, OpenSTA leaves the registers behind a clock gate whose enable is held
+  at 1 untimed. The root gates of the shift groups are held open in functional mode, so a chip
+  timing run must give the ICG cell a clock arc through the open gate, or it misses about
+  12,000 endpoints of the block.
