@@ -408,8 +408,9 @@ engines.
 
 ENGINES is 2. The issue rate is the same at one, two and three engines, because the two
 flip queues set the pace, and one engine would hold decoding to 4 half-iterations, which left
-5 of 3,000 blocks at 4e-3 uncorrected in the model. The block synthesizes to about 56,000
-cells, above the planned 48,000; the trial synthesis record in ``runs/`` gives the counts.
+5 of 3,000 blocks at 4e-3 uncorrected in the model. The frozen RTL synthesized to 56,208
+cells and the RTL with spread register banks to 51,069, above the planned 48,000; the trial
+synthesis record in ``runs/`` gives the counts of each engine count.
 
 RTL freeze and outline
 ======================
