@@ -99,7 +99,7 @@ After a half-iteration, in this order:
 
 1. If every syndrome of both dimensions is zero, decoding ends with success.
 2. If the half-iteration accepted no decode, the stall step is tried. With R the nonzero
-   rows and C the nonzero columns, it applies when 1 <= |R| <= K and 1 <= |C| <= L, where K
+   rows and C the nonzero columns, it applies when 1 <= ``|R|`` <= K and 1 <= ``|C|`` <= L, where K
    and L are the stall limits (``CONFIG`` register, 0 to 4, default 3 and 3; 0 disables the
    step). It inverts every bit (r, c) of R x C, adds H(c) to each row r and H(r) to each
    column c of the intersection, and counts one stall step. No mark changes. If every

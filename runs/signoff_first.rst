@@ -1,6 +1,6 @@
-=====================================
+========================================
 First whole sign-off runs (func variant)
-=====================================
+========================================
 
 The first whole run of the sign-off command on the routed block (functional power variant,
 all four modes at the slow and fast corners) came back with four failures out of 29

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Trial synthesis at one, two and three engines
-==========================================
+=============================================
 
 The specification sets ENGINES after the first synthesis: the value that brings the cell
 count nearest 48,000 among those that the issue rate justifies. We synthesized the whole
