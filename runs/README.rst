@@ -120,3 +120,44 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      -
      - power_grid_setup.rst
+   * - First placement with the register banks spread over the shift groups
+     - 8da2c59
+     - placement
+     - +0.142
+     - 0
+     -
+     -
+     -
+     -
+     - shift_groups_per_bump.rst (group totals 4.6% apart, one bump area at 34.1%)
+   * - Bump alignment study: sign-off power and IR at the two worst offsets, both workloads
+     - 56b2076 layout; offset A also on 98f73d1
+     - power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - bump_alignment.rst (worst 1.50%, VDD, decoding)
+   * - Whole sign-off of both variants with ``--record``: SIGNOFF PASS, 29 passed each
+     - 98f73d1 (c6f215a commits its figures)
+     - GDS
+     - +0.1486 (BIST); +0.2297 func
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,243
+     - release_1_0.rst
+   * - Release 1.0: ``make -j2 signoff SIGNOFF_OPTIONS=--release`` in a clean clone: SIGNOFF
+       PASS in both variants (30 passed each), own checks pass
+     - c6f215a
+     - GDS
+     - +0.1486 (BIST); +0.2297 func
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,243
+     - release_1_0.rst
