@@ -181,10 +181,13 @@ check: $(PNR)/5_place.odb
 	python3 scripts/check_floorplan.py --flow flow \
 	  --stitched $(PNR)/4_stitch.def --placed $(PNR)/5_place.def --reports $(REPORTS_DIR)
 
-# Shift groups under each supply bump, placed and, once routed, final
-.PHONY: check-bumps
+# Shift groups under each supply bump, on the placed layout and on the final one
+.PHONY: check-bumps check-bumps-routed
 check-bumps: $(PNR)/5_place.odb
-	python3 scripts/check_bump_groups.py $(PNR)/5_place.def $(wildcard $(FINAL).def)
+	python3 scripts/check_bump_groups.py $(PNR)/5_place.def
+
+check-bumps-routed: $(PNR)/5_place.odb $(FINAL).odb
+	python3 scripts/check_bump_groups.py $(PNR)/5_place.def $(FINAL).def
 
 # Hand-off views of the final database, in the folder that chip integration receives
 HANDOFF ?= $(PNR)/handoff
@@ -271,4 +274,4 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
-signoff: signoff-func signoff-shift check check-bumps check-implementation check-handoff check-timing-model scan-sim four-state
+signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model scan-sim four-state
