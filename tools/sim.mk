@@ -21,7 +21,15 @@ scan-sim: $(PNR)/9_4_eco_func.odb
 	  --out $(BUILD)/scan --timeout $(SIM_TIMEOUT) \
 	  --simulator '$(SIM_EXE) sim --top scan_shift_tb $(SIM_OPTIONS) -f'
 
-# Resets of the RTL from unknown state
+# Resets from unknown state, of the RTL or of the netlist that
+# FOUR_STATE_NETLIST names
+FOUR_STATE_NETLIST ?=
+
 four-state:
-	python3 scripts/four_state_check.py --out $(BUILD)/four_state --timeout $(SIM_TIMEOUT) \
+	python3 scripts/four_state_check.py --out $(BUILD)/four_state$(if $(FOUR_STATE_NETLIST),_netlist) \
+	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) --timeout $(SIM_TIMEOUT) \
 	  --simulator '$(SIM_EXE) sim --top four_state_tb $(SIM_OPTIONS) -f'
+
+# Decode core unit testbench; the file list and the plusargs are appended
+UNIT_ENGINES ?= $(ENGINES)
+UNIT_SIMULATOR = $(SIM_EXE) sim --top fec_decode_core_tb -G ENGINES=$(UNIT_ENGINES) $(SIM_OPTIONS) -f
