@@ -274,4 +274,22 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
-signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model scan-sim four-state
+signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model \
+	scan-sim four-state four-state-routed unit-decode-core
+
+# The four-state check on the routed netlist of the final database
+.PHONY: four-state-routed
+four-state-routed: $(FINAL).odb
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL).v
+
+
+# Unit testbench of the decode core against the reference model. UNIT_RTL_DIR
+# takes the RTL from another folder, such as a patched copy.
+.PHONY: unit-decode-core
+UNIT_DIR ?= $(BUILD)/unit/decode_core
+UNIT_RTL_DIR ?= rtl
+UNIT_TIMEOUT ?= 300
+
+unit-decode-core:
+	python3 scripts/decode_core_bench.py --out $(UNIT_DIR) --rtl-dir $(UNIT_RTL_DIR) \
+	  --engines $(UNIT_ENGINES) --timeout $(UNIT_TIMEOUT) --simulator '$(UNIT_SIMULATOR)'

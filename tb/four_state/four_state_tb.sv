@@ -1,17 +1,27 @@
 `timescale 1ns/1ps
 
-// Control outputs and group clock enables of the RTL must be known after reset
+// Control outputs through the resets, from an unknown start
 module four_state_tb;
 
   localparam realtime CORE_PERIOD = 1.2047;
   localparam realtime TEST_PERIOD = 1.25;
   localparam realtime APB_PERIOD = 10.0;
   localparam realtime MODE_SETTLE = 10.0;
+  localparam realtime EDGE_MARGIN = 0.2;
+
+  // Reset timing. A reset is held for eight pclk cycles, which covers the
+  // minimum of four cycles in both domains. Samples while held start after
+  // four edges of the domain's own clock, since the logic resets
+  // synchronously. A domain leaves reset two edges after its pin rises.
+  localparam realtime HOLD_TIME = 8 * APB_PERIOD;
+  localparam int SETTLE_EDGES = 4;
+  localparam int RELEASE_EDGES = 2;
+  localparam int AFTER_EDGES = 4;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n;
+  logic        presetn;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic        bist_en = 1'b0;
@@ -59,6 +69,7 @@ module four_state_tb;
   realtime clk_period = CORE_PERIOD;
   bit      clk_run = 1'b0;
   bit      pclk_run = 1'b0;
+  realtime pclk_changed = 0.0;
 
   always begin
     wait (clk_run);
@@ -72,25 +83,185 @@ module four_state_tb;
     #(APB_PERIOD / 2) pclk = 1'b0;
   end
 
-  // Watched signals
-  // Besides the control outputs, a few control registers inside are read
-  // through the hierarchy. An if statement in the RTL takes an unknown
-  // condition as false, so a register left unknown by a missing reset can
-  // stay hidden from the outputs in this simulation.
-  wire [3:0] group_enable = dut.u_clock_root.group_enable;
-  wire [3:0] clk_group = dut.u_clock_root.clk_group;
+  always @(pclk) begin
+    pclk_changed = $realtime;
+  end
 
-  bit watch = 1'b0;
+  localparam int CORE = 0;
+  localparam int APB = 1;
+
+  task automatic rise(int domain);
+    if (domain == CORE) @(posedge clk);
+    else @(posedge pclk);
+  endtask
+
+  task automatic fall(int domain);
+    if (domain == CORE) @(negedge clk);
+    else @(negedge pclk);
+  endtask
+
+  // Reset pins change a quarter core cycle after a falling clk edge and away
+  // from every pclk edge, so no synchronizer sees a pin change on its clock
+  // edge and the release edges below count exactly.
+  task automatic between_edges();
+    do begin
+      @(negedge clk);
+      #(CORE_PERIOD / 4);
+    end while ($realtime - pclk_changed < EDGE_MARGIN ||
+               pclk_changed + APB_PERIOD / 2 - $realtime < EDGE_MARGIN);
+  endtask
+
+  // Control outputs
+  // In the functional mode with no input beat the interface gives every core
+  // control output as 0 (between blocks, outside BIST), and apb_pready as 0
+  // while the APB domain is in reset. It gives apb_pslverr no value outside a
+  // transfer, so only its being known is checked. The data outputs and
+  // scan_out are no control outputs and are not judged.
   int errors = 0;
-  int samples = 0;
+  int output_checks = 0;
+
+  function automatic void check_output(string where, string name, logic value, logic expected, bit fixed);
+    output_checks++;
+    known: assert (!$isunknown(value))
+      else begin
+        errors++;
+        if (errors <= 20) $error("%s: %s is unknown (%b)", where, name, value);
+      end
+    if (fixed && !$isunknown(value)) begin
+      valued: assert (value === expected)
+        else begin
+          errors++;
+          if (errors <= 20) $error("%s: %s is %b, the interface gives %b", where, name, value, expected);
+        end
+    end
+  endfunction
+
+  // Reset sequences
+  localparam int SEQUENCES = 4;
+  localparam int HELD = 0;
+  localparam int FIRST = 1;
+  localparam int AFTER = 2;
+
+  string sequence_name[SEQUENCES] = '{"power-up", "rst_n alone", "presetn alone", "both resets"};
+  bit    pulses[SEQUENCES][2] = '{'{1'b1, 1'b1}, '{1'b1, 1'b0}, '{1'b0, 1'b1}, '{1'b1, 1'b1}};
+  int    taken[SEQUENCES][2][3];
+  int    wrong[SEQUENCES][2][3];
+
+  task automatic sample(int index, int domain, int point, int edge_count, bit in_reset);
+    string where = $sformatf("%s, %s domain, ", sequence_name[index], domain == CORE ? "core" : "APB");
+    int errors_before = errors;
+    if (point == HELD) begin
+      where = {where, "reset held"};
+    end
+    else begin
+      where = {where, $sformatf("edge %0d after the pin rose", edge_count)};
+    end
+    if (domain == CORE) begin
+      check_output(where, "out_valid", out_valid, 1'b0, 1'b1);
+      check_output(where, "out_start", out_start, 1'b0, 1'b1);
+      check_output(where, "bist_done", bist_done, 1'b0, 1'b1);
+      check_output(where, "bist_fail", bist_fail, 1'b0, 1'b1);
+    end
+    else begin
+      check_output(where, "apb_pready", apb_pready, 1'b0, in_reset);
+      check_output(where, "apb_pslverr", apb_pslverr, 1'b0, 1'b0);
+    end
+    taken[index][domain][point]++;
+    if (errors != errors_before) begin
+      wrong[index][domain][point]++;
+    end
+  endtask
+
+  // Each domain's outputs at every falling edge of its own clock while the
+  // reset is held, once the domain's reset has been taken
+  task automatic held_samples(int index, int domain, realtime hold_end);
+    if (pulses[index][domain]) begin
+      repeat (SETTLE_EDGES) rise(domain);
+    end
+    forever begin
+      fall(domain);
+      if ($realtime >= hold_end) break;
+      sample(index, domain, HELD, 0, pulses[index][domain]);
+    end
+  endtask
+
+  // Then after each of the first edges once the pins rose. The sample after
+  // the second edge is the first cycle out of reset.
+  task automatic release_samples(int index, int domain);
+    bit pulsed = pulses[index][domain];
+    for (int edge_count = 1; edge_count <= AFTER_EDGES; edge_count++) begin
+      rise(domain);
+      fall(domain);
+      if (pulsed && edge_count == RELEASE_EDGES) begin
+        sample(index, domain, FIRST, edge_count, 1'b0);
+      end
+      else begin
+        sample(index, domain, AFTER, edge_count, pulsed && edge_count < RELEASE_EDGES);
+      end
+    end
+  endtask
+
+  task automatic reset_sequence(int index);
+    realtime hold_end;
+    if (index != 0) begin
+      between_edges();
+      if (pulses[index][CORE]) rst_n = 1'b0;
+      if (pulses[index][APB]) presetn = 1'b0;
+    end
+    hold_end = $realtime + HOLD_TIME;
+    fork
+      held_samples(index, CORE, hold_end);
+      held_samples(index, APB, hold_end);
+    join
+    between_edges();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    fork
+      release_samples(index, CORE);
+      release_samples(index, APB);
+    join
+  endtask
+
+  function automatic void check_sample_counts();
+    for (int index = 0; index < SEQUENCES; index++) begin
+      for (int domain = CORE; domain <= APB; domain++) begin
+        string name = $sformatf("%s, %s domain", sequence_name[index], domain == CORE ? "core" : "APB");
+        $display("samples %s: %0d held, %0d first cycle out of reset, %0d after; %0d, %0d and %0d of them failed",
+          name, taken[index][domain][HELD], taken[index][domain][FIRST], taken[index][domain][AFTER],
+          wrong[index][domain][HELD], wrong[index][domain][FIRST], wrong[index][domain][AFTER]);
+        held_taken: assert (taken[index][domain][HELD] > 0)
+          else begin
+            errors++;
+            $error("%s: no sample while the reset was held", name);
+          end
+        first_taken: assert (taken[index][domain][FIRST] == int'(pulses[index][domain]))
+          else begin
+            errors++;
+            $error("%s: %0d samples in the first cycle out of reset", name, taken[index][domain][FIRST]);
+          end
+        after_taken: assert (taken[index][domain][AFTER] > 0)
+          else begin
+            errors++;
+            $error("%s: no sample after the pin rose", name);
+          end
+      end
+    end
+  endfunction
+
+  // Every clock edge after the first release
+  // Besides the control outputs, the RTL run reads a few control registers
+  // inside. An if statement in the RTL takes an unknown condition as false,
+  // so a register left unknown by a missing reset can stay hidden from the
+  // outputs there. A netlist keeps no such names.
+  bit watch = 1'b0;
+  int watch_samples = 0;
 
   function automatic void check_known(string where, string name, logic [63:0] value);
-    if ($isunknown(value)) begin
-      if (errors < 20) begin
-        $display("%0t %s: %s is unknown (%h)", $realtime, where, name, value);
+    watched: assert (!$isunknown(value))
+      else begin
+        errors++;
+        if (errors <= 20) $error("%0t %s: %s is unknown (%h)", $realtime, where, name, value);
       end
-      errors++;
-    end
   endfunction
 
   function automatic void report_unknown(string where);
@@ -100,7 +271,8 @@ module four_state_tb;
     check_known(where, "apb_pslverr", apb_pslverr);
     check_known(where, "bist_done", bist_done);
     check_known(where, "bist_fail", bist_fail);
-    check_known(where, "group enables", group_enable);
+`ifndef GATE_LEVEL
+    check_known(where, "group enables", dut.u_clock_root.group_enable);
     check_known(where, "shift phase", dut.u_clock_root.shift_phase);
     check_known(where, "core reset", dut.u_core_reset_sync.rst_n);
     check_known(where, "APB reset", dut.u_apb_reset_sync.rst_n);
@@ -112,22 +284,28 @@ module four_state_tb;
       dut.u_apb_regs.fetch_req, dut.u_apb_regs.config_req, dut.u_apb_regs.config_loaded,
       dut.u_apb_regs.core_up});
     check_known(where, "BIST state", {dut.u_mbist.state, dut.u_mbist.done, dut.u_mbist.fail});
+`endif
   endfunction
 
-  // Sampled at every rising edge of either clock
   always @(posedge clk) begin
     if (watch) begin
-      samples++;
+      watch_samples++;
       report_unknown("clk");
     end
   end
 
   always @(posedge pclk) begin
     if (watch) begin
-      samples++;
+      watch_samples++;
       report_unknown("pclk");
     end
   end
+
+`ifndef GATE_LEVEL
+  // Test modes of the RTL
+  wire [3:0] group_enable = dut.u_clock_root.group_enable;
+  wire [3:0] clk_group = dut.u_clock_root.clk_group;
+  int phase_errors = 0;
 
   task automatic stop_clocks();
     clk_run = 1'b0;
@@ -152,30 +330,7 @@ module four_state_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  int phase_errors = 0;
-
-  initial begin
-    // Both resets from time zero with the clocks running, then the domains
-    // leave reset through their synchronizers
-    clk_run = 1'b1;
-    pclk_run = 1'b1;
-    #(8 * APB_PERIOD);
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    #(4 * APB_PERIOD);
-    watch = 1'b1;
-    #(10 * APB_PERIOD);
-
-    // Each reset alone, while the other domain keeps running
-    rst_n = 1'b0;
-    wait_clk(8);
-    rst_n = 1'b1;
-    #(10 * APB_PERIOD);
-    presetn = 1'b0;
-    #(6 * APB_PERIOD);
-    presetn = 1'b1;
-    #(10 * APB_PERIOD);
-
+  task automatic test_modes();
     // Capture and BIST, all groups open
     set_mode(1'b1, 1'b0, 1'b0, TEST_PERIOD);
     wait_clk(16);
@@ -198,18 +353,53 @@ module four_state_tb;
         phase_errors++;
       end
     end
-    watch = 1'b0;
-    stop_clocks();
-
-    if (samples < 100) begin
-      $error("only %0d samples taken", samples);
+    if (phase_errors != 0) begin
+      $error("%0d group phase errors", phase_errors);
     end
-    if (errors != 0 || phase_errors != 0) begin
-      $error("four-state check failed: %0d unknown samples, %0d group phase errors", errors, phase_errors);
+  endtask
+`endif
+
+  initial begin
+    // Power-up. The reset pins leave their unknown state low before the
+    // first clock edge. Pins that start low give the synchronizers no
+    // falling edge, so their outputs would stay unknown until the first
+    // clock edge, and there an if statement that takes the unknown reset as
+    // false loads the functional value and hides a missing reset.
+    #(MODE_SETTLE);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(MODE_SETTLE);
+    clk_run = 1'b1;
+    pclk_run = 1'b1;
+    reset_sequence(0);
+
+    // Each reset alone while the other domain runs, then both
+    watch = 1'b1;
+    for (int index = 1; index < SEQUENCES; index++) begin
+      reset_sequence(index);
+    end
+    #(4 * APB_PERIOD);
+
+`ifndef GATE_LEVEL
+    test_modes();
+    errors += phase_errors;
+`endif
+    watch = 1'b0;
+    clk_run = 1'b0;
+    pclk_run = 1'b0;
+
+    check_sample_counts();
+    $display("samples taken: %0d output checks in the reset sequences, %0d clock edges watched",
+      output_checks, watch_samples);
+    if (watch_samples < 100) begin
+      errors++;
+      $error("only %0d clock edges watched", watch_samples);
+    end
+    if (errors != 0) begin
+      $error("four-state check failed: %0d unknown, wrong or missing samples", errors);
     end
     else begin
-      $display("four-state check passed: %0d samples, controls, control state and group enables known after reset",
-        samples);
+      $display("four-state check passed: control outputs known and at their interface values in every reset sequence");
     end
     $finish;
   end

@@ -2,7 +2,8 @@
 module fec_decode_core_tb;
 
   parameter int ENGINES = 2;
-  parameter int COUNT_DELAY = 2;
+  // The output unit's flip queue count includes a flip from the cycle after it is presented
+  parameter int COUNT_DELAY = 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
