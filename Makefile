@@ -225,8 +225,8 @@ check-handoff: $(HANDOFF)/megaclite_fec.lef
 	  --pin-order $(HANDOFF)/megaclite_fec.pins
 
 # Liberty timing models, one session for each mode and corner
-# Shift has models of its own, since the scan pins are timed only there.
-MODEL_MODES := func shift
+# Each mode has models of its own, since each times a different set of ports.
+MODEL_MODES := func shift capture bist
 MODEL_CORNERS := ss ff
 MODEL_LIBS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/megaclite_fec_$(mode)_$(corner).lib))
 MODEL_WORK := $(PNR)/timing_model

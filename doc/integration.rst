@@ -152,10 +152,11 @@ and ``make signoff`` builds and checks them.
    * - ``megaclite_fec_ss.spef``, ``megaclite_fec_ff.spef``
      - parasitics for the slow and fast corners, extracted as sign-off extracts. ASAP7 has a
        single extraction rule set, so the two files hold the same extraction.
-   * - ``megaclite_fec_func_ss.lib``, ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
-     - timing models of the ports in functional and shift mode, at SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C), each written in a session of its own from that corner's SPEF and the
-       mode's constraints without driving cells
+   * - ``megaclite_fec_MODE_ss.lib``, ``megaclite_fec_MODE_ff.lib`` for ``func``, ``shift``,
+       ``capture`` and ``bist``
+     - timing models of the ports in each mode, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       each written in a session of its own from that corner's SPEF and the mode's constraints
+       without driving cells
    * - ``megaclite_fec_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
      - the constraints of each mode, written once the clock trees stand. They need no script
        of the block's and read in plain OpenSTA.
@@ -165,19 +166,85 @@ and ``make signoff`` builds and checks them.
        centre x and y from the die's lower-left corner
 
 The models were compared with the routed block's own timing by ``make check-timing-model``:
-every input setup and hold arc, every clock-to-output arc and the minimum periods, for both
-modes at both corners, at two slews and loads, agree within 3 ps (worst 1.3 ps). Their arcs
-carry no clock uncertainty, so the chip applies its own. Setup and hold arcs already hold the
-block's derates. Clock-to-output arcs do not, so the chip must derate the block's instance as
-it derates any cell (0.95 early and 1.05 late in the block's own constraints).
+every input setup and hold arc, every clock-to-output arc and the minimum periods, for all
+four modes at both corners, at two slews and loads, agree within 3 ps (worst 1.2 ps). Their
+arcs carry no clock uncertainty, so the chip applies its own. Setup and hold arcs already hold
+the block's derates. Clock-to-output arcs do not, so the chip must derate the block's instance
+as it derates any cell (0.95 early and 1.05 late in the block's own constraints).
+
+A model has an arc only where its mode's constraints time the pin against a clock. The stream
+pins have setup and hold or clock-to-output arcs from ``clk`` in every mode, and the table
+below gives the other pins. A pin held by case analysis, or held constant by the mode pins,
+has no arc. Neither has a pin that the block only bounds. Such a bound limits the delay
+between the pin and the block's own registers to one period (1.2047 ns in functional mode,
+1.25 ns in the test modes), without clock latency and without a hold check, and the block
+meets it with at least 650 ps to spare at SS. It asks nothing of the chip's timing, because
+the pin is asynchronous (the resets) or static in that mode, so the chip must not time such a
+pin against a clock either. An output without an arc is read only through a synchronizer or
+once it is known to be stable, as ``bist_fail`` is after ``bist_done`` has risen.
+``make check-timing-model`` fails if a model has an arc that its mode's constraints do not
+time, or lacks one that they do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - ``bist``
+   * - ``rst_n``, ``presetn``
+     - bounded, no arc
+     - bounded, no arc
+     - bounded, no arc
+     - bounded, no arc
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``,
+       ``apb_pwdata[6:4]``, ``apb_pwdata[2:0]``
+     - setup and hold from ``pclk``
+     - bounded, no arc
+     - bounded, no arc
+     - bounded, no arc
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - clock to output from ``pclk``
+     - bounded, no arc
+     - bounded, no arc
+     - bounded, no arc
+   * - ``scan_in[31:0]``
+     - bounded, no arc
+     - setup and hold from ``clk``
+     - bounded, no arc
+     - bounded, no arc
+   * - ``scan_out[31:0]``
+     - bounded, no arc
+     - clock to output from ``clk``
+     - bounded, no arc
+     - bounded, no arc
+   * - ``bist_done``, ``bist_fail``
+     - held low, no arc
+     - held low, no arc
+     - held low, no arc
+     - bounded, no arc
+   * - ``test_mode``, ``scan_en``, ``bist_en``
+     - case analysis, no arc
+     - case analysis, no arc
+     - case analysis, no arc
+     - case analysis, no arc
+   * - ``pclk``
+     - clock (period, pulse width, tree delay)
+     - reaches no register, no arc
+     - reaches no register, no arc
+     - reaches no register, no arc
+   * - ``apb_paddr[1:0]``, ``apb_pwdata[31:7]``, ``apb_pwdata[3]``
+     - unconnected, no arc
+     - unconnected, no arc
+     - unconnected, no arc
+     - unconnected, no arc
+
+The shift model relates the scan arcs to ``clk`` at the block's pin. Which ``clk`` edge clocks
+each chain is given under `Test`_.
 
 What the views leave out:
 
-- capture and BIST modes have constraints but no Liberty model, because their pins are static
-  or held idle there;
-- the models give the reset, APB and scan pins of the other modes clocked arcs, where the
-  block only bounds them (one-period limits without hold). The chip bounds or false-paths
-  them as the block's constraints do;
 - the SRAMs have a typical timing view only, so paths through them are derated estimates at
   both corners;
 - the abstract has no antenna data;

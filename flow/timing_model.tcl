@@ -46,4 +46,57 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
+# Ports without a clocked check in this mode
+# A port that the mode holds by case analysis, false-paths or only bounds with
+# set_max_delay gets no arc. Such a bound limits the block's own wiring between
+# the pin and its registers, which sign-off checks, and sets no arrival that the
+# chip must meet, but the model writer would turn it into a clocked arc.
+proc clocked {ends} {
+  foreach end $ends {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_output_delay])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} {
+    foreach pin [$clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+}
+
+set unclocked_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} continue
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} continue
+  if {![clocked [find_timing_paths -from $port -path_delay min_max -group_path_count 100 -endpoint_path_count 1]]} {
+    lappend unclocked_inputs $port
+  }
+}
+if {[llength $unclocked_inputs]} {
+  set_false_path -from $unclocked_inputs
+}
+
+# The model writer leaves out exceptions given with -to, so an output without a
+# clocked check has the arcs of its driving cell cut instead.
+set unclocked_outputs {}
+foreach port [all_outputs] {
+  if {![clocked [find_timing_paths -to $port -path_delay min_max -group_path_count 100 -endpoint_path_count 1]]} {
+    lappend unclocked_outputs $port
+    set net [get_nets -of_objects $port]
+    if {[llength [sta::net_load_pins $net]] != 1} {
+      error "[get_full_name $port]: its driver has other loads and cannot be cut"
+    }
+    foreach pin [sta::net_driver_pins $net] {
+      set_disable_timing -to [get_property $pin lib_pin_name] [get_cells -of_objects $pin]
+    }
+  }
+}
+set names [lmap port [concat $unclocked_inputs $unclocked_outputs] {get_full_name $port}]
+puts "No arc in the $mode model for [llength $names] ports: [lsort -dictionary $names]"
+
 write_timing_model -library_name megaclite_fec_${mode}_$corner -cell_name megaclite_fec $model_file

@@ -26,6 +26,17 @@ KINDS = {
     "minimum_period": "min period",
 }
 
+# Liberty timing types as arcs of the block: (port, kind, clock port, clock edge)
+DATA_ARCS = {
+    "setup_rising": ("setup", "rise"),
+    "setup_falling": ("setup", "fall"),
+    "hold_rising": ("hold", "rise"),
+    "hold_falling": ("hold", "fall"),
+    "rising_edge": ("clock to output", "rise"),
+    "falling_edge": ("clock to output", "fall"),
+}
+CLOCK_ARCS = {"minimum_period", "min_pulse_width", "max_clock_tree_path", "min_clock_tree_path"}
+
 
 class CannotRun(Exception):
     pass
@@ -156,6 +167,7 @@ class Model:
         self.name = library.args[0]
         self.arcs = collections.defaultdict(list)
         pins = cells[0].all("pin") + [pin for bus in cells[0].all("bus") for pin in bus.all("pin")]
+        self.pins = {pin.args[0] for pin in pins}
         for pin in pins:
             for timing in pin.all("timing"):
                 key = (pin.args[0], timing.get("related_pin"), timing.get("timing_type"))
@@ -220,7 +232,86 @@ def block_figures(args, mode, corner):
                 figures[key] = (value, row["path"])
     if not any(key[1] == "setup" for key in figures) or not any(key[1] == "clock_to_output_max" for key in figures):
         raise CannotRun(f"the timing session of {mode} at {corner} found no clocked port path, see {log}")
-    return figures
+    ports_table = work / f"{mode}_{corner}_ports.tsv"
+    if not ports_table.exists():
+        raise CannotRun(f"the timing session of {mode} at {corner} wrote no port table, see {log}")
+    with open(ports_table) as source:
+        ports = {row["port"]: row for row in csv.DictReader(source, delimiter="\t")}
+    if not ports:
+        raise CannotRun(f"{ports_table} lists no port")
+    return figures, ports
+
+
+def block_arcs(figures):
+    """The arcs that the constraints time, in the terms of a model's arcs."""
+    arcs = set()
+    for port, kind, clock, clock_edge, _, _ in figures:
+        if kind == "minimum_period":
+            arcs.add((port, "clock", port, "rise"))
+        else:
+            arcs.add((port, re.sub(r"_(max|min)$", "", kind).replace("_", " "), clock, clock_edge))
+    return arcs
+
+
+def model_arcs(model):
+    arcs, unknown = set(), set()
+    for pin, related, timing_type in model.arcs:
+        if timing_type in DATA_ARCS:
+            kind, edge = DATA_ARCS[timing_type]
+            arcs.add((pin, kind, related, edge))
+        elif timing_type in CLOCK_ARCS:
+            arcs.add((pin, "clock", related or pin, "rise"))
+        else:
+            unknown.add((pin, timing_type))
+    return arcs, unknown
+
+
+def treatment(row, arcs):
+    """How a mode's constraints treat a port, in a few words."""
+    if row["clock"] == "1":
+        return "clock" if arcs else "clock, reaches no register"
+    if row["case"] != "X":
+        return f"case analysis {row['case']}"
+    if row["value"] != "X":
+        return f"constant {row['value']}"
+    words = []
+    kinds = {kind for _, kind, _, _ in arcs}
+    clocks = "/".join(sorted({clock for _, _, clock, _ in arcs}))
+    if kinds == {"setup", "hold"}:
+        words.append(f"input delay ({clocks})")
+    elif kinds == {"clock to output"}:
+        words.append(f"output delay ({clocks})")
+    elif kinds:
+        words.append(f"{', '.join(sorted(kinds))} ({clocks})")
+    if row["bound"] != "-":
+        words.append(f"max delay {float(row['bound']):.1f} ps")
+    if not words:
+        words.append("unconnected" if row["connections"] == "0" else "untimed")
+    return ", ".join(words)
+
+
+def statement(arcs):
+    """What a model states about a port, in a few words."""
+    if not arcs:
+        return "no arc"
+    kinds = sorted({kind for _, kind, _, _ in arcs}, key=["setup", "hold", "clock to output", "clock"].index)
+    clocks = "/".join(sorted({clock for _, _, clock, _ in arcs}))
+    return f"{', '.join(kinds)} ({clocks})"
+
+
+def bits(ports):
+    """in_data[0] ... in_data[63] as in_data[63:0]."""
+    base = re.sub(r"\[\d+\]$", "", ports[0])
+    numbers = sorted(int(re.search(r"\[(\d+)\]$", port)[1]) for port in ports if port != base)
+    if not numbers:
+        return base
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return base + "[" + ",".join(f"{high}:{low}" if high != low else f"{low}" for low, high in reversed(runs)) + "]"
 
 
 def port_group(port, kind):
@@ -239,7 +330,7 @@ def port_group(port, kind):
 def compare(args, mode, corner, path, report):
     model = Model(path)
     derates = chip_derates(Path(args.constraints) / f"{mode}.sdc")
-    block = block_figures(args, mode, corner)
+    block, ports = block_figures(args, mode, corner)
     worst = {}
     for key, (value, where) in sorted(block.items()):
         port, kind, clock, clock_edge, data_edge, number = key
@@ -262,15 +353,47 @@ def compare(args, mode, corner, path, report):
     for (group, kind), entry in sorted(worst.items()):
         report["rows"].append((mode, corner, group, KINDS[kind], *entry))
 
-    # Arcs of ports that the block bounds or leaves untimed in this mode
-    checks = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
-              "rising_edge": "clock_to_output_max", "falling_edge": "clock_to_output_max"}
-    timed = {(key[0], key[1]) for key in block}
-    spare = sorted({re.sub(r"\[\d+\]$", "", pin) for pin, _, kind in model.arcs
-                    if kind in checks and (pin, checks[kind]) not in timed})
-    if spare:
-        report["notes"].append(f"{mode} {corner}: {model.name} also has arcs of {', '.join(spare)}, "
-                               "which the block's constraints bound or leave untimed in this mode")
+    # Every arc of the model must be one that the constraints time
+    if model.name != f"megaclite_fec_{mode}_{corner}":
+        report["failures"].append(f"{mode} {corner}: {path} holds the library {model.name}")
+    timed = block_arcs(block)
+    arcs, unknown = model_arcs(model)
+    for pin, timing_type in sorted(unknown):
+        report["failures"].append(f"{mode} {corner}: {model.name} has a {timing_type} arc at {pin}, "
+                                  "which this check does not compare")
+    if model.pins != set(ports):
+        for pin in sorted(model.pins - set(ports)):
+            report["failures"].append(f"{mode} {corner}: {model.name} has a pin {pin} that the block has not")
+        for port in sorted(set(ports) - model.pins):
+            report["failures"].append(f"{mode} {corner}: {model.name} has no pin for the port {port}")
+    by_port = collections.defaultdict(set)
+    for arc in timed:
+        by_port[arc[0]].add(arc)
+    spare = collections.defaultdict(list)
+    for port, kind, clock, clock_edge in sorted(arcs - timed):
+        words = treatment(ports[port], by_port[port]) if port in ports else "not a port"
+        spare[re.sub(r"\[\d+\]$", "", port), kind, clock, clock_edge, words].append(port)
+    for (_, kind, clock, clock_edge, words), spare_ports in sorted(spare.items()):
+        report["failures"].append(f"{mode} {corner}: {model.name} has a {kind} arc of {bits(spare_ports)} from "
+                                  f"{clock} {clock_edge}, where the constraints give {words}")
+
+    # Each port's treatment and the model's arcs, once a mode
+    if mode in report["ports"]:
+        return
+    model_by_port = collections.defaultdict(set)
+    for arc in arcs:
+        model_by_port[arc[0]].add(arc)
+    rows = collections.defaultdict(list)
+    for port, row in ports.items():
+        words = treatment(row, by_port[port])
+        slack = float(row["bound_slack"]) if row["bound_slack"] != "-" else None
+        rows[re.sub(r"\[\d+\]$", "", port), words, statement(model_by_port[port])].append((port, slack))
+    report["ports"][mode] = []
+    for (_, words, model_words), members in rows.items():
+        slacks = [slack for _, slack in members if slack is not None]
+        if slacks:
+            words += f" (slack {min(slacks):.0f} ps)"
+        report["ports"][mode].append((bits([port for port, _ in members]), words, model_words))
 
 
 def main():
@@ -282,7 +405,7 @@ def main():
     parser.add_argument("--spef", required=True, help="folder of megaclite_fec_CORNER.spef")
     parser.add_argument("--work", required=True, help="folder for the timing sessions")
     parser.add_argument("--constraints", default="constraints", help="folder of each mode's SDC")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "bist"])
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps either way (%(default)s)")
     parser.add_argument("--pnr-exe", default=os.environ.get("PNR_EXE"), help="the layout tool")
@@ -298,7 +421,7 @@ def main():
             parser.error(f"--model {entry}: give MODE:CORNER=FILE")
         files[match[1], match[2]] = Path(match[3])
 
-    report = {"rows": [], "notes": [], "failures": [], "compared": 0}
+    report = {"rows": [], "ports": {}, "failures": [], "compared": 0}
     try:
         for mode in args.modes:
             for corner in args.corners:
@@ -312,8 +435,11 @@ def main():
     print(f"\n{'mode':6} {'corner':6} {'ports':12} {'figure':15} {'model - block':>14}  {'worst at':22} {'point':>5} {'block':>8}")
     for mode, corner, group, kind, difference, where, number, value in report["rows"]:
         print(f"{mode:6} {corner:6} {group:12} {kind:15} {difference:+11.2f} ps  {where:22} {number:>5} {value:8.1f}")
-    for note in report["notes"]:
-        print("note:", note)
+    for mode, rows in report["ports"].items():
+        print(f"\n{mode}: {'ports':22} {'constraints':44} model")
+        for ports, words, model_words in rows:
+            print(f"{'':{len(mode) + 2}}{ports:22} {words:44} {model_words}")
+    print()
     for failure in report["failures"][:30]:
         print("FAIL:", failure)
     if len(report["failures"]) > 30:
@@ -322,11 +448,12 @@ def main():
     models = len(args.modes) * len(args.corners)
     worst = max(abs(row[4]) for row in report["rows"]) if report["rows"] else 0.0
     if report["failures"]:
-        print(f"TIMING MODEL FAIL: {len(report['failures'])} figures beyond {args.tolerance:g} ps or without an arc, "
-              f"{report['compared']} compared in {models} models (worst difference {worst:.2f} ps)")
+        print(f"TIMING MODEL FAIL: {len(report['failures'])} failures (figures beyond {args.tolerance:g} ps, missing "
+              f"arcs, arcs that the constraints do not time), {report['compared']} figures compared in {models} models "
+              f"(worst difference {worst:.2f} ps)")
         return 1
     print(f"TIMING MODEL PASS: {report['compared']} figures in {models} models within {args.tolerance:g} ps "
-          f"of the block's own timing (worst difference {worst:.2f} ps)")
+          f"of the block's own timing (worst difference {worst:.2f} ps), and no arc that the constraints do not time")
     return 0
 
 

@@ -130,3 +130,40 @@ foreach {clock_slew data_slew load} $::env(CHECK_POINTS) {
   incr point
 }
 close $figures
+
+# How the constraints treat each port
+# A bound is a path delay end: the limit is its required time plus the check's
+# own margin, since the bounds ignore clock latency.
+set treatment [open $work_dir/${mode}_${corner}_ports.tsv w]
+puts $treatment "port\tdirection\tclock\tcase\tvalue\tconnections\tbound\tbound_slack"
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set pin [sta::get_port_pin $port]
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 1]
+  }
+  set bound -
+  set bound_slack -
+  foreach end $ends {
+    if {![$end is_path_delay]} continue
+    if {$bound_slack eq "-" || [$end slack] < $bound_slack} {
+      set bound [expr {[$end required] + [$end margin]}]
+      set bound_slack [$end slack]
+    }
+  }
+  if {$bound ne "-"} {
+    set bound [ps $bound]
+    set bound_slack [ps $bound_slack]
+  }
+  set net [get_nets -quiet -of_objects $port]
+  set connections 0
+  if {$net ne ""} {
+    set connections [llength [expr {$direction eq "input" ? [sta::net_load_pins $net] : [sta::net_driver_pins $net]}]]
+  }
+  puts $treatment [join [list $name $direction [dict exists $port_clocks $name] \
+    [sta::pin_case_logic_value $pin] [sta::pin_sim_logic_value $pin] $connections $bound $bound_slack] \t]
+}
+close $treatment

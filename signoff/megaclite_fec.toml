@@ -141,6 +141,21 @@ needs = ["build/pnr/handoff/megaclite_fec.lef", "build/pnr/handoff/megaclite_fec
 [[fault]]
 name = "timing_model_fast_as_slow"
 build = "cp build/pnr/handoff/megaclite_fec_func_ff.lib build/pnr/handoff/megaclite_fec_func_ss.lib"
-command = "make -o build/pnr/handoff/megaclite_fec_func_ss.lib -o build/pnr/handoff/megaclite_fec_func_ff.lib -o build/pnr/handoff/megaclite_fec_shift_ss.lib -o build/pnr/handoff/megaclite_fec_shift_ff.lib check-timing-model"
+command = "make -o build/pnr/handoff/megaclite_fec_func_ss.lib -o build/pnr/handoff/megaclite_fec_func_ff.lib -o build/pnr/handoff/megaclite_fec_shift_ss.lib -o build/pnr/handoff/megaclite_fec_shift_ff.lib -o build/pnr/handoff/megaclite_fec_capture_ss.lib -o build/pnr/handoff/megaclite_fec_capture_ff.lib -o build/pnr/handoff/megaclite_fec_bist_ss.lib -o build/pnr/handoff/megaclite_fec_bist_ff.lib check-timing-model"
 says = "TIMING MODEL FAIL"
-needs = ["build/pnr/handoff/megaclite_fec_func_ss.lib", "build/pnr/handoff/megaclite_fec_func_ff.lib", "build/pnr/handoff/megaclite_fec_shift_ss.lib", "build/pnr/handoff/megaclite_fec_shift_ff.lib", "build/pnr/handoff/megaclite_fec_ss.spef", "build/pnr/handoff/megaclite_fec_ff.spef", "build/pnr/9_4_eco_func.odb"]
+needs = ["build/pnr/handoff/megaclite_fec_func_ss.lib", "build/pnr/handoff/megaclite_fec_func_ff.lib", "build/pnr/handoff/megaclite_fec_shift_ss.lib", "build/pnr/handoff/megaclite_fec_shift_ff.lib", "build/pnr/handoff/megaclite_fec_capture_ss.lib", "build/pnr/handoff/megaclite_fec_capture_ff.lib", "build/pnr/handoff/megaclite_fec_bist_ss.lib", "build/pnr/handoff/megaclite_fec_bist_ff.lib", "build/pnr/handoff/megaclite_fec_ss.spef", "build/pnr/handoff/megaclite_fec_ff.spef", "build/pnr/9_4_eco_func.odb"]
+
+# A capture model gives rst_n a clocked arc, where the constraints only bound it
+[[fault]]
+name = "timing_model_reset_arc"
+build = "python3 tests/faults/reset_arc.py build/pnr/handoff/megaclite_fec_capture_ss.lib"
+command = "make -o build/pnr/handoff/megaclite_fec_func_ss.lib -o build/pnr/handoff/megaclite_fec_func_ff.lib -o build/pnr/handoff/megaclite_fec_shift_ss.lib -o build/pnr/handoff/megaclite_fec_shift_ff.lib -o build/pnr/handoff/megaclite_fec_capture_ss.lib -o build/pnr/handoff/megaclite_fec_capture_ff.lib -o build/pnr/handoff/megaclite_fec_bist_ss.lib -o build/pnr/handoff/megaclite_fec_bist_ff.lib check-timing-model"
+says = "has a setup arc of rst_n"
+needs = ["build/pnr/handoff/megaclite_fec_func_ss.lib", "build/pnr/handoff/megaclite_fec_func_ff.lib", "build/pnr/handoff/megaclite_fec_shift_ss.lib", "build/pnr/handoff/megaclite_fec_shift_ff.lib", "build/pnr/handoff/megaclite_fec_capture_ss.lib", "build/pnr/handoff/megaclite_fec_capture_ff.lib", "build/pnr/handoff/megaclite_fec_bist_ss.lib", "build/pnr/handoff/megaclite_fec_bist_ff.lib", "build/pnr/handoff/megaclite_fec_ss.spef", "build/pnr/handoff/megaclite_fec_ff.spef", "build/pnr/9_4_eco_func.odb"]
+
+# The decode core's update network loses its write-stage forwarding
+[[fault]]
+name = "decode_core_lost_forward"
+patch = "tests/faults/decode_core_lost_forward.patch"
+command = "make unit-decode-core"
+says = "FAIL decode core"
