@@ -161,3 +161,13 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,243
      - release_1_0.rst
+   * - Cell count: old and new RTL synthesized again, the release layout's cells sorted by origin
+     - b95e18b and 5badfcb (RTL); c6f215a (layout)
+     - synthesis; GDS (read only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - cell_count.rst (51,055 against 56,208 synthesized; 57,826 against 58,741 placed)

@@ -6,7 +6,9 @@ The specification sets ENGINES after the first synthesis: the value that brings 
 count nearest 48,000 among those that the issue rate justifies. We synthesized the whole
 block at each value (slow corner, RVT and LVT, the functional constraints, registers kept)
 and measured the issue rate with the decode core's unit testbench on the same 100 blocks at
-4e-3 (seed 81).
+4e-3 (seed 81). The case files and the script of that measurement were not kept, so it
+cannot be repeated from the repository. Since release 1.0.1, ``make unit-decode-core``
+generates the bench's cases from the model, but it runs 43 fixed blocks, not those 100.
 
 First pass (commit ace5f0e, before the update network was rebuilt)
 ==================================================================
