@@ -171,3 +171,14 @@ beside this file give the cause and fix of the runs that changed the design.
      -
      -
      - cell_count.rst (51,055 against 56,208 synthesized; 57,826 against 58,741 placed)
+   * - Release 1.0.1: ``make -j2 signoff SIGNOFF_OPTIONS=--release`` in a clean clone: SIGNOFF
+       PASS in both variants (30 passed each, faults 9 of 9), own checks pass
+     - 2c745f3
+     - GDS
+     - +0.1486 (BIST); +0.2297 func
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,243
+     - release_1_0_1.rst
