@@ -12,21 +12,23 @@ SIM_OPTIONS = --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) \
 
 SCAN_NETLIST ?= $(PNR)/9_4_eco_func.v
 SCAN_CHAINS ?= $(PNR)/reports/scan_chains.rpt
+SCAN_OUT ?= $(BUILD)/scan
 
 .PHONY: scan-sim four-state
 
 # Chain shift through all 32 chains of the routed netlist
 scan-sim: $(PNR)/9_4_eco_func.odb
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --out $(BUILD)/scan --timeout $(SIM_TIMEOUT) \
+	  --out $(SCAN_OUT) --timeout $(SIM_TIMEOUT) \
 	  --simulator '$(SIM_EXE) sim --top scan_shift_tb $(SIM_OPTIONS) -f'
 
 # Resets from unknown state, of the RTL or of the netlist that
 # FOUR_STATE_NETLIST names
 FOUR_STATE_NETLIST ?=
+FOUR_STATE_OUT ?= $(BUILD)/four_state$(if $(FOUR_STATE_NETLIST),_netlist)
 
 four-state:
-	python3 scripts/four_state_check.py --out $(BUILD)/four_state$(if $(FOUR_STATE_NETLIST),_netlist) \
+	python3 scripts/four_state_check.py --out $(FOUR_STATE_OUT) \
 	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) --timeout $(SIM_TIMEOUT) \
 	  --simulator '$(SIM_EXE) sim --top four_state_tb $(SIM_OPTIONS) -f'
 

@@ -123,3 +123,34 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIV_EXE) --config $(EQUIV_DIR)/job.yaml > $(EQUIV_DIR)/run.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/run.log; exit 1; }
 	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
+
+# Registers whose next state differs between two netlists
+# $(call equiv_changed_registers,GOLDEN,CANDIDATE,FOLDER) pairs the registers
+# by name and writes FOLDER/found.txt, one register a line. The checker exits
+# with 1 where points differ and names each of them; any verdict other than
+# 0 or 1 stops the rule.
+define equiv_changed_registers
+@mkdir -p $(3)/inputs
+cp $(1) $(3)/inputs/golden.v
+cp $(2) $(3)/inputs/candidate.v
+{ \
+	folder=$$(readlink -f $(3)); \
+	echo "input_paths: ['$$folder/inputs/golden.v', '$$folder/inputs/candidate.v']"; \
+	echo "verilog_design1_top: '$(TOP)'"; \
+	echo "verilog_design2_top: '$(TOP)'"; \
+	echo "liberty_files: [$(call yaml_list,$(EQUIV_LIBS))]"; \
+	echo "registers: paired"; \
+	echo "clock: [$(call yaml_list,$(EQUIV_CLOCKS))]"; \
+	echo "control_rule: off"; \
+	echo "max_reported_differences: 10000"; \
+	echo "report_json: '$$folder/report.json'"; \
+	echo "log_file: '$$folder/equiv.log'"; \
+	echo "threads: $(EQUIV_THREADS)"; \
+	echo "budget_wall_s: 1800"; \
+} > $(3)/job.yaml
+status=0; $(EQUIV_EXE) --config $(3)/job.yaml > $(3)/run.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' $(3)/run.log; \
+	if [ $$status -gt 1 ]; then tail -5 $(3)/run.log; exit 1; fi
+{ grep -h 'Found difference for PO:' $(3)/run.log || true; } \
+	| sed -E 's/.*Found difference for PO: (.*) \(index [0-9]+\)$$/\1/; s/:data$$//' | LC_ALL=C sort > $(3)/found.txt
+endef
