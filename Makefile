@@ -195,8 +195,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/megaclite_fec,.lef .v .pins)
 HANDOFF_SPEF := $(HANDOFF)/megaclite_fec_ss.spef $(HANDOFF)/megaclite_fec_ff.spef
 HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF)/megaclite_fec_$(mode).sdc)
 
-.PHONY: handoff check-handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/megaclite_fec.gds
+.PHONY: handoff-views check-handoff
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/megaclite_fec.gds
 
 # Abstract, netlist and pin order, from one session
 $(HANDOFF_VIEWS) &: $(call content,handoff,flow/handoff.tcl flow/setup.tcl) $(FINAL).odb
@@ -237,7 +237,7 @@ $(HANDOFF)/megaclite_fec_%.lib: $(call content,timing_model,flow/timing_model.tc
 	MODEL_MODE=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) MODEL_INPUT=$(FINAL).odb \
 	  MODEL_SPEF=$(HANDOFF)/megaclite_fec_$(word 2,$(subst _, ,$*)).spef MODEL_FILE=$@ MODEL_WORK=$(MODEL_WORK) $(PNR_EXE) -exit flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 
-handoff: $(MODEL_LIBS)
+handoff-views: $(MODEL_LIBS)
 
 # The models against the routed block's own port timing
 .PHONY: check-timing-model
@@ -263,7 +263,7 @@ $(BUILD)/kit/%.lib: $(call content,kit_libs,scripts/strip_macro_power.py)
 
 # Sign-off of both power variants, then the project's own checks
 .PHONY: views signoff signoff-func signoff-shift
-views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) handoff
+views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) handoff-views
 
 # SIGNOFF_OPTIONS takes --release or --record
 SIGNOFF_OPTIONS ?=
@@ -274,14 +274,17 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
+# Release 1.0's database is the start of ECO 1, and both are signed off
 signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model \
-	scan-sim four-state four-state-routed unit-decode-core
+	scan-sim four-state four-state-routed unit-decode-core signoff-eco1-func signoff-eco1-shift eco1-checks
 
 # The four-state check on the routed netlist of the final database
 .PHONY: four-state-routed
 four-state-routed: $(FINAL).odb
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL).v
 
+# ECO 1 on the release 1.0 layout
+include eco/eco1.mk
 
 # Unit testbench of the decode core against the reference model. UNIT_RTL_DIR
 # takes the RTL from another folder, such as a patched copy.

@@ -259,8 +259,15 @@ Access rules:
 * A new ``CONFIG`` reaches the core within about ten core cycles and 4 ``pclk`` cycles, and
   the core takes it when a block starts decoding. A block that is already decoding keeps the
   values it started with.
-* A ``CLEAR`` in the same core cycle as a counter event: the clear wins, and the event is not
-  counted.
+* A ``CLEAR`` in the same core cycle as a counter event clears the four counters and then
+  counts the event, so they hold that event alone: ``BLOCKS`` 1, ``FAILED`` 1 if the block
+  failed, ``FLIPS`` the block's flip count and ``INPUT_ERRORS`` 1. An event one core cycle
+  earlier is cleared. ``LAST_STATUS`` is not cleared. This is the rule from release 1.1 (ECO
+  1); in release 1.0 the clear won in that cycle and the event was not counted.
+* A read or ``CLEAR`` of a core-domain register acts in one core cycle. A read and a
+  ``CLEAR`` whose setup phases end on ``pclk`` edges that meet ``clk`` in the same phase act
+  the same number of core cycles after those edges. Near the synchronizer's sampling point
+  the number can differ by one from edge to edge.
 * A read of a counter in the same core cycle as a counter event returns the value before
   the event. Counters change one core cycle after the first beat of a block leaves.
 * An access phase (``apb_penable`` high) that follows no setup phase, for example one whose
