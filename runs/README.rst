@@ -182,3 +182,25 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,243
      - release_1_0_1.rst
+   * - ECO 1 on the release 1.0 database, signed off with ``--record``: SIGNOFF PASS in both
+       variants (30 passed each)
+     - 1b15402
+     - GDS
+     - +0.1486 (BIST); +0.2298 func
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,252
+     - eco1.rst (120 cells added, 36 removed, 241 nets rerouted)
+   * - Release 1.1: ``make -j2 signoff SIGNOFF_OPTIONS=--release`` in a clean clone: SIGNOFF
+       PASS for release 1.0's database and ECO 1's, both variants each, own checks pass
+     - 37ec72e
+     - GDS
+     - +0.1486 (BIST); +0.2298 func
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,252
+     - release_1_1.rst
