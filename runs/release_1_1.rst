@@ -81,5 +81,5 @@ and on ECO 1's database:
 The equivalence line is shortened. The abstract check of the ECO names ``9_4_eco_func.def``
 because the hand-off rules read the ECO's final database through a link of that name in
 ``build/eco1/pnr``. CI (``.ci/run``) passed 12 of 12 steps on 37ec72e in a fresh clone with an
-empty HOME, in 22 minutes beside this run; alone it took about 13 minutes before the ECO's
-steps were added, so the 20-minute aim was not measured on an idle machine.
+empty HOME, in 22 minutes beside this run. On b4f95be, which changes only documents, it
+passed 12 of 12 in 14 minutes 22 seconds with nothing else running.
