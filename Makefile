@@ -195,7 +195,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/megaclite_fec,.lef .v .pins)
 HANDOFF_SPEF := $(HANDOFF)/megaclite_fec_ss.spef $(HANDOFF)/megaclite_fec_ff.spef
 HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF)/megaclite_fec_$(mode).sdc)
 
-.PHONY: handoff-views check-handoff
+.PHONY: handoff handoff-views check-handoff
+handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/megaclite_fec.gds
 
 # Abstract, netlist and pin order, from one session
@@ -274,17 +275,13 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
-# Release 1.0's database is the start of ECO 1, and both are signed off
 signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model \
-	scan-sim four-state four-state-routed unit-decode-core signoff-eco1-func signoff-eco1-shift eco1-checks
+	scan-sim four-state four-state-routed unit-decode-core
 
 # The four-state check on the routed netlist of the final database
 .PHONY: four-state-routed
 four-state-routed: $(FINAL).odb
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL).v
-
-# ECO 1 on the release 1.0 layout
-include eco/eco1.mk
 
 # Unit testbench of the decode core against the reference model. UNIT_RTL_DIR
 # takes the RTL from another folder, such as a patched copy.

@@ -68,7 +68,7 @@
    "+test=protocol",
    "+test=reset_core",
    "+test=reset_apb",
-   "+test=apb",
+   "+test=apb,clear_collision",
    "+test=shift",
    "+test=bist_fault +bist_fault=200,13,1,u_data_store.g_macro[4]",
    "+test=bist_fault +bist_fault=77,100,0,u_data_store.g_macro[1]",

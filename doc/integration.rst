@@ -131,12 +131,8 @@ rises, and then reads ``bist_fail``. BIST covers all 14 macros in parallel.
 Hand-off
 ========
 
-``make handoff`` builds every view from the final routed database of the current release into
-``build/eco1/pnr/handoff``. Release 1.1 is the release 1.0 layout with ECO 1, a change of the
-counter rule on a ``CLEAR`` that adds 120 cells and removes 36, and whose pins, outline,
-placement of the other cells and clock trees are those of release 1.0. The views of release
-1.0 are still built into ``build/pnr/handoff``, since ``make signoff`` signs off both
-databases and checks the views of each.
+``make handoff`` builds every view from the final routed database into ``build/pnr/handoff``.
+Release 1.1, built from its own commit, put its views in ``build/eco1/pnr/handoff``.
 
 .. list-table::
    :header-rows: 1

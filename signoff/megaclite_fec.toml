@@ -159,3 +159,9 @@ name = "decode_core_lost_forward"
 patch = "tests/faults/decode_core_lost_forward.patch"
 command = "make unit-decode-core"
 says = "FAIL decode core"
+
+# A CLEAR in the cycle of an event drops the event, as in release 1.0
+[[fault]]
+name = "clear_beats_event"
+patch = "tests/faults/clear_beats_event.patch"
+fails = "bench:run/test=apb,clear_collision"
