@@ -8,6 +8,7 @@
   "rtl/fec_clock_mux.sv",
   "rtl/fec_clock_root.sv",
   "rtl/fec_group_bank.sv",
+  "rtl/fec_gated_bank.sv",
   "rtl/fec_sram_sp256x128.sv",
   "rtl/fec_sram_tp64x64.sv",
   "rtl/fec_apb_regs.sv",

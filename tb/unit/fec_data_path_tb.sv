@@ -89,6 +89,7 @@ module fec_data_path_tb;
   logic [31:0]         out_status;
   logic                block_done;
   logic [31:0]         block_status;
+  logic                scan_en = 1'b0;
   logic                bist_active = 1'b0;
   logic                bist_ce = 1'b0;
   logic                bist_we = 1'b0;

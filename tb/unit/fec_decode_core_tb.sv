@@ -69,6 +69,7 @@ module fec_decode_core_tb;
   ) u_scheduler (
     .clk_group                   ({4{clk}}),
     .rst_n                       (rst_n),
+    .scan_en                     (1'b0),
     .decode_start                (decode_start),
     .fill_row_flags              (fill_row_flags),
     .fill_col_flags              (fill_col_flags),
@@ -112,6 +113,7 @@ module fec_decode_core_tb;
     fec_bdd_engine u_engine (
       .clk_group             ({4{clk}}),
       .rst_n                 (rst_n),
+      .scan_en               (1'b0),
       .issue_valid           (issue_valid[e]),
       .issue_index           (issue_index[e]),
       .read_data             (dec_rd_data),
@@ -132,6 +134,7 @@ module fec_decode_core_tb;
   ) u_update_network (
     .clk_group                   ({4{clk}}),
     .rst_n                       (rst_n),
+    .scan_en                     (1'b0),
     .active_rows                 (active_rows),
     .target_rows                 (target_rows),
     .target_flags                (target_flags),

@@ -97,6 +97,7 @@ module fec_periphery_tb;
     .apb_pslverr  (apb_pslverr),
     .clk_group    ({4{clk_group[1]}}),
     .rst_n        (core_rst_n),
+    .scan_en      (1'b0),
     .block_done   (block_done),
     .block_status (block_status),
     .input_error  (input_error),
