@@ -13,8 +13,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import core_cases  # noqa: E402
 
-CORE_FILES = ["fec_gf_pkg.sv", "fec_group_bank.sv", "fec_flip_buffer.sv", "fec_bdd_engine.sv",
-              "fec_scheduler.sv", "fec_update_network.sv"]
+CORE_FILES = ["fec_gf_pkg.sv", "fec_clock_gate.sv", "fec_group_bank.sv", "fec_gated_bank.sv",
+              "fec_flip_buffer.sv", "fec_bdd_engine.sv", "fec_scheduler.sv", "fec_update_network.sv"]
 BENCH = os.path.join(ROOT, "tb", "unit", "fec_decode_core_tb.sv")
 
 
@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl"), help="folder of the RTL files")
     parser.add_argument("--engines", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=300, help="seconds")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""),
+                        help="layout platform, whose sequential cell models hold the clock gate")
     args = parser.parse_args()
 
     # Cases and expected results
@@ -41,6 +43,14 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         order = [os.path.basename(path) for path in json.load(handle)["files"]]
     files = [os.path.join(args.rtl_dir, name) for name in sorted(CORE_FILES, key=order.index)] + [BENCH]
+
+    # The bank clock gates are kit cells
+    stdcell = os.path.join(args.platform, "verilog", "stdcell")
+    models = [name for name in sorted(os.listdir(stdcell)) if name.startswith("asap7sc7p5t_SEQ_RVT_")] \
+        if os.path.isdir(stdcell) else []
+    if len(models) != 1:
+        fail(f"no single sequential cell model in {stdcell}")
+    files = [os.path.join(stdcell, models[0])] + files
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
