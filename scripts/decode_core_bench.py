@@ -13,8 +13,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import core_cases  # noqa: E402
 
-CORE_FILES = ["fec_gf_pkg.sv", "fec_group_bank.sv", "fec_flip_buffer.sv", "fec_bdd_engine.sv",
-              "fec_scheduler.sv", "fec_update_network.sv"]
+CORE_FILES = ["fec_gf_pkg.sv", "fec_clock_gate.sv", "fec_group_bank.sv", "fec_gated_bank.sv",
+              "fec_flip_buffer.sv", "fec_bdd_engine.sv", "fec_scheduler.sv", "fec_update_network.sv"]
+
+# Kit model of the bank clock gates' cell
+GATE_MODEL = "asap7sc7p5t_SEQ_RVT_"
 BENCH = os.path.join(ROOT, "tb", "unit", "fec_decode_core_tb.sv")
 
 
@@ -30,6 +33,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the cases, the log and the results")
     parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl"), help="folder of the RTL files")
     parser.add_argument("--engines", type=int, default=2)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""),
+                        help="kit folder with verilog/stdcell")
     parser.add_argument("--timeout", type=int, default=300, help="seconds")
     args = parser.parse_args()
 
@@ -40,7 +45,13 @@ def main():
     # File list, package first as design.json orders it
     with open(os.path.join(ROOT, "design.json")) as handle:
         order = [os.path.basename(path) for path in json.load(handle)["files"]]
-    files = [os.path.join(args.rtl_dir, name) for name in sorted(CORE_FILES, key=order.index)] + [BENCH]
+    stdcell = os.path.join(args.platform, "verilog", "stdcell")
+    models = sorted(name for name in (os.listdir(stdcell) if os.path.isdir(stdcell) else [])
+                    if name.startswith(GATE_MODEL))
+    if len(models) != 1:
+        fail(f"no single {GATE_MODEL} model in {stdcell}")
+    files = [os.path.join(stdcell, models[0])]
+    files += [os.path.join(args.rtl_dir, name) for name in sorted(CORE_FILES, key=order.index)] + [BENCH]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
