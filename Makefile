@@ -44,8 +44,11 @@ route: $(PNR)/8_route.odb
 eco: $(FINAL).odb
 gds: $(GDS)
 
-$(PNR)/1_floorplan.odb: $(call content,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON)) $(NETLIST)
+# The four shift groups are balanced on the synthesized netlist before any
+# layout, since the arrays behind leaf gates cannot be trimmed later.
+$(PNR)/1_floorplan.odb: $(call content,1_floorplan,flow/floorplan.tcl scripts/check_synth_groups.py $(FLOW_COMMON)) $(NETLIST)
 	@mkdir -p $(LOGS)
+	python3 scripts/check_synth_groups.py $(NETLIST) 2>&1 | tee $(LOGS)/synth_groups.log
 	$(PNR_EXE) -exit flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
 
 $(PNR)/2_scan.odb: $(call content,2_scan,flow/scan_insert.tcl $(FLOW_COMMON)) $(PNR)/1_floorplan.odb
@@ -175,6 +178,11 @@ doc/ir/shift_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VDD.voltage.csv $(c
 
 doc/ir/shift_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
 	$(IR_MAP) $< $@ --title "VSS drop, scan shift (shift)"
+
+# Shift group flop counts on the synthesized netlist
+.PHONY: check-synth-groups
+check-synth-groups: $(NETLIST)
+	python3 scripts/check_synth_groups.py $(NETLIST)
 
 # Floorplan and scan targets on the placed design
 check: $(PNR)/5_place.odb

@@ -104,6 +104,13 @@ says = "FAIL keep-outs"
 needs = ["build/pnr/4_stitch.def", "build/pnr/5_place.def"]
 
 [[fault]]
+name = "synthesis_bank_one_group"
+build = "python3 tests/faults/bank_one_group.py build/synth/megaclite_fec.v"
+command = "make -o build/synth/megaclite_fec.v check-synth-groups"
+says = "FAIL synthesized group balance"
+needs = ["build/synth/megaclite_fec.v"]
+
+[[fault]]
 name = "bumps_one_shift_group"
 build = "python3 tests/faults/one_shift_group.py build/pnr/5_place.def"
 command = "make -o build/pnr/5_place.odb check-bumps"
