@@ -19,6 +19,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_gate_checks ${stage}_before
 
 # Setup repair keeps every buffer, so that the hold buffers of the other
 # modes stay in place.

@@ -25,6 +25,43 @@ with_mode_pins_free {
 estimate_parasitics -placement
 repair_timing -setup
 
+# Leaf clock gates at their banks
+# A leaf gate that global placement left more than 5 um from the centre of
+# its flops goes to that centre, so that the branch behind it stays short.
+# Detailed placement then finds it a legal site.
+lassign [clock_gates] root_gates leaf_gates
+set moved 0
+set farthest 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach gate $leaf_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set box [$gate getBBox]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)
+    + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 5.0} {
+    $gate setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+    incr moved
+  }
+}
+puts [format "leaf clock gates: %d, %d moved to the centre of their flops, the farthest was %.1f um from it" \
+  [llength $leaf_gates] $moved $farthest]
+
 # Legal placement
 detailed_placement
 optimize_mirroring

@@ -30,6 +30,119 @@ proc repair_electrical {} {
   }
 }
 
+# Clock gates
+# A root gate takes the clk port, through the tree's buffers once it is
+# built, and a leaf gate takes a root gate's output. Returns both lists of
+# instances, roots in name order, which is the order of the shift groups.
+proc clock_buffer_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc clock_gates {} {
+  global block
+  set clock_port [$block findBTerm clk]
+  set roots {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "" && $net ne "NULL" && [lsearch -exact [$net getBTerms] $clock_port] < 0} {
+      set net [clock_buffer_input $net]
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      lappend leaves $inst
+    } else {
+      lappend roots $inst
+    }
+  }
+  set named {}
+  foreach gate $roots {
+    lappend named [list [$gate getName] $gate]
+  }
+  set roots [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
+  return [list $roots $leaves]
+}
+
+# Clock gating checks
+# The enable pins of the gates are timed like any register input. Each
+# mode reports how many of them carry setup and hold checks at each corner,
+# and the worst of each, so that a gate left out of timing shows.
+proc report_gate_checks {stage} {
+  global reports_dir
+  lassign [clock_gates] roots leaves
+  set root_names [lmap gate $roots {string map {\\ {}} [$gate getName]}]
+  set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+  set report [open $reports_dir/${stage}_gate_checks.rpt w]
+  foreach {kind gates} [list root $roots leaf $leaves] {
+    foreach pin_name {ENA SE} {
+      set pins {}
+      foreach cell $gate_cells {
+        if {([get_full_name $cell] in $root_names) == ($kind eq "root")} {
+          lappend pins [get_pins -of_objects $cell -filter "name == $pin_name"]
+        }
+      }
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set line "$kind gates [llength $gates], $pin_name"
+      set held [lsort -unique [lmap pin $pins {sta::pin_sim_logic_value $pin}]]
+      if {$held in {0 1}} {
+        append line " held at $held by the mode pins"
+      } else {
+        foreach {delay corner check} {max ss setup max ff setup min ss hold min ff hold} {
+          set ends [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+            -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1]
+          set worst ""
+          set timed {}
+          foreach end $ends {
+            set slack [get_property $end slack]
+            set endpoint [get_full_name [get_property $end endpoint]]
+            dict set timed $endpoint 1
+            if {$worst eq "" || $slack < $worst} {
+              set worst $slack
+            }
+            if {$slack < 0} {
+              puts $report "$stage $check $corner $endpoint [format %.1f $slack]"
+            }
+          }
+          if {$worst eq ""} {
+            append line ", no $check check at $corner"
+          } else {
+            append line [format ", %s at %s on %d, worst %.1f" $check $corner [dict size $timed] $worst]
+          }
+          if {[dict size $timed] < [llength $pins]} {
+            puts $report "$stage [expr {[llength $pins] - [dict size $timed]}] $kind gate $pin_name pins without a $check check"
+          }
+        }
+      }
+      puts "clock gate checks: $line"
+      puts $report $line
+    }
+  }
+
+  # A timer that passes no edge through a gate whose test enable is held
+  # leaves the flops behind it without a clock in shift mode.
+  with_output_to_variable unclocked {check_setup -no_clock -verbose}
+  set unclocked [string trim $unclocked]
+  if {$unclocked eq ""} {
+    set unclocked "registers without a clock: none"
+  }
+  puts "clock gate checks: $unclocked"
+  puts $report $unclocked
+  close $report
+}
+
 # Figures and path reports at the end of a stage
 proc report_stage {stage} {
   global reports_dir block
@@ -57,6 +170,7 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
       > $reports_dir/${stage}_electrical.rpt
   }
+  report_gate_checks $stage
 
   # Cells by kind and threshold voltage
   set flavors {R 0 L 0 SL 0}
