@@ -67,8 +67,12 @@ $(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/stage.tcl $(FLOW_
 $(PNR)/6_cts.odb: $(call content,6_cts,flow/cts.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/5_place.odb
 	$(PNR_EXE) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
-	MODE_INPUT=$(PNR)/6_cts.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
+# Lockup latches only on chain crossings that fail shift hold on the tree
+$(PNR)/6_lockup.odb: $(call content,6_lockup,flow/scan_lockup.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
+	SDC_FILE=constraints/shift.sdc $(PNR_EXE) -exit flow/scan_lockup.tcl 2>&1 | tee $(LOGS)/6_lockup.log
+
+$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_lockup.odb
+	MODE_INPUT=$(PNR)/6_lockup.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
 	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
 
 $(PNR)/7_2_capture.odb: $(call content,7_2_capture,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/7_1_shift.odb

@@ -26,9 +26,11 @@ proc is_clock_gate {inst} {
 
 # Clock gates above a flop
 # Walks back from a clock pin through buffers, inverters and the APB clock
-# multiplexer to the first clock gate (the leaf gate) and on to the root
-# gate, whose own clock is the clk port. A flop that hangs straight on a
-# root gate gets that gate as its leaf too.
+# multiplexer to the first clock gate and on to the root gate, whose own
+# clock is the clk port. The flop's branch (its leaf) is the first clock
+# gate, or the APB clock multiplexer, whose registers get a tree of their
+# own. A flop that hangs straight on a root gate gets that gate as its
+# leaf too.
 proc gates_above {iterm} {
   set leaf ""
   set pending [list [$iterm getNet]]
@@ -55,6 +57,9 @@ proc gates_above {iterm} {
       }
       lappend pending $gate_clock
     } else {
+      if {$leaf eq "" && ![regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
+        set leaf $inst
+      }
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           lappend pending [$input getNet]
@@ -98,10 +103,9 @@ foreach inst $flops {
 }
 
 # Order within a group
-# Flops of one leaf gate stay together, so that a chain changes branch, and
-# needs a lockup latch, only between gates. Gates are taken in a serpentine
-# over 20 um bands from the south edge, the flops of each gate in one over
-# 5 um bands.
+# Flops of one leaf gate stay together, so that a chain changes branch only
+# between gates. Gates are taken in a serpentine over 20 um bands from the
+# south edge, the flops of each gate in one over 5 um bands.
 proc serpentine_key {x y band} {
   set row [expr {int($y / $band)}]
   if {$row % 2 == 1} {
@@ -177,10 +181,10 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Stitching
-# Each flop's QN feeds the next SI, so the data inverts at every flop.
-# Where the next flop sits behind another leaf gate, a DLLx1 lockup latch
-# on the launching flop's clock holds the bit through the high phase.
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+# Each flop's QN feeds the next SI, so the data inverts at every flop. No
+# lockup latch goes in here: gated and ungated sinks of a group share one
+# insertion delay once the tree is built, and the step after the tree puts
+# a latch only on the branch crossings whose shift hold check fails.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc output_net {inst pin} {
@@ -203,8 +207,8 @@ proc tie_loads {tie} {
 }
 
 set report [open $reports_dir/scan_chains.rpt w]
-puts $report [format "%-6s %-6s %-6s %-8s %s" chain group flops lockups length_um]
-set lockups 0
+puts $report [format "%-6s %-6s %-6s %-9s %s" chain group flops crossings length_um]
+set crossings 0
 foreach k [lsort -integer [array names chains]] {
   set chain $chains($k)
   set scan_in [$block findBTerm "scan_in\[$k\]"]
@@ -214,21 +218,13 @@ foreach k [lsort -integer [array names chains]] {
     $scan_in connect $net
   }
   set previous ""
-  set chain_lockups 0
+  set chain_crossings 0
   set length 0
   foreach inst $chain {
     if {$previous ne ""} {
       set net [output_net $previous QN]
       if {$leaf_of($previous) ne $leaf_of($inst)} {
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$chain_lockups"]
-        [$latch findITerm D] connect $net
-        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_${k}_${chain_lockups}_q"]
-        [$latch findITerm Q] connect $net
-        lassign [$previous getLocation] x y
-        $latch setLocation $x $y
-        $latch setPlacementStatus PLACED
-        incr chain_lockups
+        incr chain_crossings
       }
       lassign [$previous getLocation] x0 y0
       lassign [$inst getLocation] x1 y1
@@ -271,12 +267,12 @@ foreach k [lsort -integer [array names chains]] {
     odb::dbInst_destroy $tie
   }
 
-  puts $report [format "%-6d %-6d %-6d %-8d %.1f" $k [expr {$k / $chains_per_group}] \
-    [llength $chain] $chain_lockups [expr {$length / 1000.0}]]
-  incr lockups $chain_lockups
+  puts $report [format "%-6d %-6d %-6d %-9d %.1f" $k [expr {$k / $chains_per_group}] \
+    [llength $chain] $chain_crossings [expr {$length / 1000.0}]]
+  incr crossings $chain_crossings
 }
 close $report
-puts "scan chains: [array size chains], lockup latches: $lockups"
+puts "scan chains: [array size chains], steps between leaf gates: $crossings"
 
 # Supplies of the new cells
 global_connect

@@ -442,6 +442,9 @@ class Netlist:
                     return leaf, source
                 pending.append(gate_clock)
             else:
+                # The APB clock multiplexer starts a branch of its own
+                if leaf is None and not re.match(r"(CK)?(BUF|INV)|HB", self.master(source)):
+                    leaf = source
                 for other_pin, direction in self.masters[self.master(source)]["pins"].items():
                     if direction == "INPUT" and (source, other_pin) in self.pin_net:
                         pending.append(self.pin_net[(source, other_pin)])
@@ -489,7 +492,10 @@ def check_scan(checks, design, masters):
         problems.append(f"{len(root_gates)} root clock gates, not {GROUPS}")
     group_counts = [0] * GROUPS
     chained = set()
-    lockups_missing = 0
+    chain_lengths = {}
+    crossings = 0
+    latches = 0
+    runs = defaultdict(list)
     for chain in range(CHAINS):
         net = design.pins.get(f"scan_in[{chain}]", {}).get("net")
         previous = None
@@ -510,8 +516,13 @@ def check_scan(checks, design, masters):
                 net = netlist.pin_net.get((inst, "Q"))
                 continue
             leaf, root = netlist.gates_above(inst)
-            if previous is not None and netlist.gates_above(previous)[0] != leaf and not through_latch:
-                lockups_missing += 1
+            if previous is None or netlist.gates_above(previous)[0] != leaf:
+                if previous is not None:
+                    crossings += 1
+                    latches += through_latch
+                runs[leaf].append([chain, length, length])
+            else:
+                runs[leaf][-1][2] = length
             group = root_gates.index(root) if root in root_gates else -1
             if group != chain // (CHAINS // GROUPS):
                 problems.append(f"{inst} of group {group} on chain {chain}")
@@ -524,16 +535,29 @@ def check_scan(checks, design, masters):
             length += 1
             net = netlist.pin_net.get((inst, "QN"))
         group_counts[chain // (CHAINS // GROUPS)] += length
+        chain_lengths[chain] = length
     if chained != flops:
         problems.append(f"{len(flops - chained)} scan flops on no chain")
-    if lockups_missing:
-        problems.append(f"{lockups_missing} steps between leaf gates without a lockup latch")
+    # The flops behind one clock gate follow one another on their chain,
+    # so that a chain changes branch only between gates. A run of them may
+    # go on from the end of one chain to the start of the next. Lockup
+    # latches are placed after the clock tree, where a crossing fails
+    # shift hold.
+    split_branches = set()
+    for branch, pieces in runs.items():
+        for before, after in zip(pieces, pieces[1:]):
+            if after[0] != before[0] + 1 or before[2] != chain_lengths.get(before[0], 0) - 1 or after[1] != 0:
+                split_branches.add(branch)
+    if split_branches:
+        problems.append(f"{len(split_branches)} clock gates whose flops are not consecutive on a chain, "
+                        f"such as {sorted(split_branches)[0]}")
     spread = (max(group_counts) - min(group_counts)) / max(max(group_counts), 1)
     if spread > GROUP_BALANCE:
         problems.append(f"group flop counts {group_counts} differ by {100.0 * spread:.1f}%")
     checks.result("scan chains", not problems,
                   "; ".join(problems[:5]) if problems else
-                  f"{CHAINS} chains, group flop counts {group_counts} within {100.0 * spread:.2f}%")
+                  f"{CHAINS} chains, group flop counts {group_counts} within {100.0 * spread:.2f}%, "
+                  f"{crossings} steps between clock gates, {latches} of them through a lockup latch")
 
     enable = design.pins.get("scan_en", {}).get("net")
     fanout = len(netlist.loads.get(enable, []))
