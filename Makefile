@@ -44,8 +44,11 @@ route: $(PNR)/8_route.odb
 eco: $(FINAL).odb
 gds: $(GDS)
 
-$(PNR)/1_floorplan.odb: $(call content,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON)) $(NETLIST)
+# The four shift groups are balanced on the synthesized netlist before any
+# layout, since the arrays behind leaf gates cannot be trimmed later.
+$(PNR)/1_floorplan.odb: $(call content,1_floorplan,flow/floorplan.tcl scripts/check_synth_groups.py $(FLOW_COMMON)) $(NETLIST)
 	@mkdir -p $(LOGS)
+	python3 scripts/check_synth_groups.py $(NETLIST) 2>&1 | tee $(LOGS)/synth_groups.log
 	$(PNR_EXE) -exit flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
 
 $(PNR)/2_scan.odb: $(call content,2_scan,flow/scan_insert.tcl $(FLOW_COMMON)) $(PNR)/1_floorplan.odb
@@ -64,8 +67,12 @@ $(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/stage.tcl $(FLOW_
 $(PNR)/6_cts.odb: $(call content,6_cts,flow/cts.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/5_place.odb
 	$(PNR_EXE) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
-	MODE_INPUT=$(PNR)/6_cts.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
+# Lockup latches only on chain crossings that fail shift hold on the tree
+$(PNR)/6_lockup.odb: $(call content,6_lockup,flow/scan_lockup.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
+	SDC_FILE=constraints/shift.sdc $(PNR_EXE) -exit flow/scan_lockup.tcl 2>&1 | tee $(LOGS)/6_lockup.log
+
+$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_lockup.odb
+	MODE_INPUT=$(PNR)/6_lockup.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
 	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
 
 $(PNR)/7_2_capture.odb: $(call content,7_2_capture,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/7_1_shift.odb
@@ -175,6 +182,11 @@ doc/ir/shift_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VDD.voltage.csv $(c
 
 doc/ir/shift_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
 	$(IR_MAP) $< $@ --title "VSS drop, scan shift (shift)"
+
+# Shift group flop counts on the synthesized netlist
+.PHONY: check-synth-groups
+check-synth-groups: $(NETLIST)
+	python3 scripts/check_synth_groups.py $(NETLIST)
 
 # Floorplan and scan targets on the placed design
 check: $(PNR)/5_place.odb
