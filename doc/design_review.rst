@@ -6,8 +6,9 @@ The plan of the decoder slice was reviewed before any design work, by working co
 through it step by step and recomputing its budgets. Only faults that could be shown with a
 failing case were kept. The plan was then fixed, and the fixes are in the specification. A
 second reading of the fixed plan, aimed at mode changes, irregular input and the power grid,
-found cases 7 to 10. A case *breaks function* (wrong output or lost data in some mode),
-*blocks sign-off* or *costs margin*. A later change of the architecture is reviewed the same
+found cases 7 to 10. The review of revision 2.0 (gated register banks) found cases 11 to
+14. A case *breaks function* (wrong output or lost data in some mode),
+*blocks sign-off*, *costs margin* or *misses the target* (a goal of the revision). A later change of the architecture is reviewed the same
 way and adds its cases here.
 
 .. list-table::
@@ -117,6 +118,48 @@ way and adds its cases here.
        integration notes quote that figure.
      - static IR runs of both workloads at the hand-off and the two worst alignments
        (*Static drop against bump alignment* in ``runs/``)
+   * - 11
+     - Revision 2.0: flags written one at a time lose their hold multiplexer under a shared
+       gate. A row decode sets column flag 203, the gate of flags 200 to 207 opens, and flag
+       205, cleared by its own decode in the last half-iteration, is loaded too. Its stale
+       syndrome is decoded again and the same two bits flip back, or a nonzero syndrome is
+       hidden and the block ends as a success with errors left.
+     - breaks function
+     - Fixed. The scheduler's flags and marks share a gate per slice of 16 and each flop keeps
+       its own hold multiplexer. The gate's enable is decoded from the write index (write valid
+       and the index's upper bits), with no level after the per-flag select. Simulation
+       asserts that a bank with a hold multiplexer never changes while its gate is closed.
+     - the bench (directed, heavy and workload runs) on the RTL and in sign-off's gatesim on
+       the routed netlist; the hold assertion fired on planted enables without the conflict
+       term, the flag-write term and the clear term
+   * - 12
+     - Revision 2.0: the power estimate uses up the margin. Flops behind gates can save at
+       most about 4.3 mW, the clock network 2 mW only if most of it sits behind gates, and the
+       gates, their branches and any lockup latches cost power of their own.
+     - misses the target
+     - Fixed. The saving was derived from release 1.1's sign-off power per instance, with the
+       gates' own power counted, before the RTL changed, and the engines' pipeline registers
+       are gated by their stage's valid bit as well as the arrays.
+     - *Where the power goes in decoding* and *Power recovery* in ``runs/``, and the goal on
+       ``power_mw - macro_power_mw`` in the sign-off configuration
+   * - 13
+     - Revision 2.0: a lockup latch at every entry to and exit from a gated word would be 400
+       to 840 latches, which run in decoding and add to shift power and area, although a
+       balanced tree gives these steps no more skew than release 1.1's chains.
+     - costs margin
+     - Fixed. The flops of a gated word are stitched one after another, and a latch goes only
+       where shift hold at FF fails on a chain step between two branches of one group after
+       the tree is built.
+     - hold in shift at FF (sign-off slack), the chain shift simulation on the routed
+       netlist, the count of lockup latches in the layout's report
+   * - 14
+     - Revision 2.0: the 2% shift-group balance loses its trim, since arrays spread by word
+       have word counts that are multiples of four and land in equal quarters.
+     - blocks sign-off
+     - Fixed. Ungated banks keep the spread by bit, and the phases of the gated banks were
+       chosen with them, so the counts are checked on the synthesized netlist before layout.
+     - ``make check-synth-groups`` (run by the floorplan stage), the floorplan and scan check
+       on the placed and routed layouts
 
 The first review also recomputed and found sound the area sums (about 10,300 um2 of macros,
 a core near 230 x 153 um at 52%), 3% at 1.25 times power as 2.4% at the workload's power, the

@@ -342,6 +342,103 @@ counter on the ungated clock opens one gate per edge in turn, so each group shif
 200 MHz. The counter is held at group 0 while ``scan_en`` is low, so the first ``clk`` edge
 after ``scan_en`` rises clocks group 0 and edge n clocks group n mod 4.
 
+Gated register banks
+--------------------
+
+Most registers of the core hold their value in most cycles: flags written one or a few at a
+time, queue entries written one word at a time, and pipeline stages that carry a codeword
+in only part of each block. Since revision 2.0 these sit in gated banks (``fec_gated_bank``),
+and 7,080 of the 8,777 flops are clocked only in the cycles in which they load. A gated bank
+clocks its flops through one clock gate (``fec_clock_gate``) per shift group that it uses,
+and that gate hangs on the group's root gate, so each flop keeps its group and the shift
+rotation is unchanged. Arrays written by word are spread over the groups by word (word w on
+group (w + p) mod 4), so that each word needs one gate. A gate serves at least 8 flops.
+
+The gate opens in a cycle in which the bank's enable is high, in the core's synchronous
+reset, so that reset still loads every gated flop and the gate's latch is known from the
+first low phase of ``clk``, and whenever ``scan_en`` is high, so that every bank gate is open
+in shift and the root gates alone set the rotation. In capture and BIST the functional
+enables act. Flags written one at a time share a gate in slices of 16 and keep their own hold
+multiplexer, because the gate opens for a write to any flag of its slice. Their enable is
+decoded from the write index (write valid and the index's upper bits), with no logic level
+after the per-flag select. A bank written only as a whole loads its new value without a hold
+multiplexer. Simulation checks every bank that keeps its multiplexer: its value must not
+change in a cycle in which its gate stays closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - Gates
+     - Spread
+     - Enable
+   * - scheduler flags and marks (row and column flags, decoded, demoted)
+     - 1,536
+     - 96
+     - by slice of 16
+     - decode start, a flag write or an accepted decode in the slice, a conflict in the slice
+       (demoted), the freeze (decoded)
+   * - scheduler protect marks
+     - 256
+     - 4
+     - by bit
+     - freeze
+   * - scheduler queue, stall lists, scan, issue and status registers
+     - 503
+     - 17
+     - by bit or whole
+     - the state that writes each (issue, scan step, stall list, status)
+   * - update network queue entries
+     - 1,792
+     - 128
+     - by word
+     - the entry's write (bank write and write pointer)
+   * - update network heads, pointers, modify and write stages, lanes, flip outputs
+     - 489
+     - 30
+     - by word or bit
+     - refill, arrival, the stage's valid, an accepted decode, a flip
+   * - output queue entries
+     - 960
+     - 64
+     - by word
+     - the entry's write
+   * - output flip entries, read-modify-write, block and high-tile registers
+     - 202
+     - 12
+     - by word or bit
+     - the flip's valid, a pop, the block's start, the low tile's valid
+   * - front end fill flags
+     - 512
+     - 64
+     - by word of 8
+     - the column or tile-row write of that word
+   * - engine pipeline stages (two engines)
+     - 362
+     - 26
+     - by bit or whole
+     - the valid bit entering the stage
+   * - sequencer slot words and status, output status
+     - 168
+     - 11
+     - by slot or bit
+     - a block start, fill close or decode done for the slot, a drain
+   * - APB registers on the core clock (event and last status, event flips, fetched value,
+       counters)
+     - 300
+     - 23
+     - by bit (groups 0 to 2) or whole
+     - an event, a ``CLEAR``, a carry, a fetch
+
+These stay ungated: the input and output port registers, which load on every beat and
+against whose mean arrival the port budgets are measured; the reset synchronizers; the shift
+phase counter and the four root gates; the synchronizers of the APB crossing; the memory
+BIST controller; the APB clock domain; and registers that load in most cycles or are
+narrower than 8 bits and written alone. The ungated banks keep the spread by bit, and their
+phases trim the four group counts to within 2% on the synthesized netlist, since the banks
+spread by word land in equal quarters.
+
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted
 asynchronously and released through a two-stage reset synchronizer of its own domain. The
 logic itself uses synchronous resets, because no ASAP7 scan flop has an asynchronous one.

@@ -266,9 +266,13 @@ def check_utilization(checks, design, masters):
         if master["class"] in ("CORE", "BLOCK"):
             area += master["size"][0] * master["size"][1]
     utilization = 100.0 * area / ((urx - llx) * (ury - lly))
-    checks.result("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% of the core after scan insertion "
-                  f"(target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+
+    # The outline was sized for 52 +- 1% at RTL freeze and stays fixed since, so a
+    # later netlist may fill it less but never more.
+    checks.result("utilization", utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                  f"{utilization:.1f}% of the core after scan insertion (outline sized for "
+                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f} at RTL freeze, at most "
+                  f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f} since)")
 
 
 def check_macros(checks, design, masters):

@@ -447,10 +447,12 @@ def utilization(design, masters):
 def check_utilization(checks, stitched, routed, masters):
     figure = utilization(stitched, masters)
     routed_figure = utilization(routed, masters)
-    checks.result("utilization", abs(figure - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                  f"{figure:.1f}% after scan insertion and the first placement "
-                  f"(target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}), "
-                  f"{routed_figure:.1f}% routed")
+
+    # The outline was sized for 52 +- 1% at RTL freeze and stays fixed since
+    checks.result("utilization", figure <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                  f"{figure:.1f}% after scan insertion and the first placement (outline sized for "
+                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f} at RTL freeze, at most "
+                  f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f} since), {routed_figure:.1f}% routed")
 
 
 class Connectivity:
