@@ -386,7 +386,7 @@ change in a cycle in which its gate stays closed.
      - freeze
    * - scheduler queue, stall lists, scan, issue and status registers
      - 503
-     - 17
+     - 21
      - by bit or whole
      - the state that writes each (issue, scan step, stall list, status)
    * - update network queue entries
@@ -421,7 +421,7 @@ change in a cycle in which its gate stays closed.
      - the valid bit entering the stage
    * - sequencer slot words and status, output status
      - 168
-     - 11
+     - 20
      - by slot or bit
      - a block start, fill close or decode done for the slot, a drain
    * - APB registers on the core clock (event and last status, event flips, fetched value,
