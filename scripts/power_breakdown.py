@@ -598,7 +598,7 @@ class Design:
         self.leaf_capacitance = {}
         total = 0.0
         pins = 0
-        for driver in set(self.leaf_of.values()):
+        for driver in [name for name in self.below if self.sinks[name]]:
             capacitance = self.net_capacitance(driver, voltage)
             self.leaf_capacitance[driver] = capacitance / len(self.sinks[driver])
             total += capacitance
@@ -676,6 +676,25 @@ def report_groups(design):
                  f"{figures['power_mw']:.3f}"])
     print_table("Power by group (mW)", ["group", "cells", "table", "sign-off"], rows)
     return standard
+
+
+def report_clock(design):
+    """Clock network by level: cells that drive register clock pins, and cells above them."""
+    rows = []
+    total = Counter()
+    for level, members in (("leaf", [name for name in design.below if design.sinks[name]]),
+                           ("above", [name for name in design.below if not design.sinks[name]])):
+        internal = sum(design.power[name]["internal"] + design.power[name]["leakage"] for name in members)
+        switching = sum(design.power[name]["switching"] for name in members)
+        pins = sum(len(design.sinks[name]) for name in members)
+        rows.append([level, len(members), pins, milliwatts(internal), milliwatts(switching),
+                     milliwatts(internal + switching)])
+        total.update({"cells": len(members), "pins": pins, "internal": internal, "switching": switching})
+    rows.append(["all", total["cells"], total["pins"], milliwatts(total["internal"]),
+                 milliwatts(total["switching"]), milliwatts(total["internal"] + total["switching"])])
+    print_table("Clock network by level (mW)",
+                ["level", "cells", "clock pins", "internal", "switching", "total"], rows,
+                "Leaf cells drive register clock pins, and their switching is that of the leaf nets.")
 
 
 def unit_reach(design):
@@ -962,6 +981,7 @@ def main():
           f"{len(design.cells)} cells, {len(design.activity)} pins with activity")
     print()
     standard = report_groups(design)
+    report_clock(design)
     report_units(design, standard)
 
     names = [name for name in design.cells if is_flop(design.cells[name][0])]
