@@ -204,15 +204,15 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,252
      - release_1_1.rst
-   * - Power breakdown of release 1.1's decoding sign-off, and the saving of clock gates on
-       candidate banks for revision 2.0
-     - 37ec72e (sign-off read only)
+   * - Power breakdown of release 1.1's and the baseline layout's decoding sign-off, and the
+       saving of clock gates on candidate banks for revision 2.0
+     - 37ec72e and the baseline layout (sign-off read only)
      - sign-off power
      -
      -
      -
      -
      -
-     - 8,252
-     - power_breakdown.rst (standard cells 20.49 mW, an estimated 14.59 mW with the four
-       arrays gated)
+     - 8,252 and 8,238
+     - power_breakdown.rst (standard cells 20.49 and 19.96 mW, an estimated 14.59 and
+       14.07 mW with the four arrays gated)

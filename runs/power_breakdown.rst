@@ -11,8 +11,9 @@ power run annotated, sign-off's own clock and register groups, the routed netlis
 ASAP7 typical Liberty for the clock gate cell.
 
 The inputs are release 1.1's decoding sign-off (``build/signoff/megaclite_fec_eco1-func``,
-ECO 1 on release 1.0's database) and its shift sign-off (``build/signoff/megaclite_fec_eco1-shift``).
-Nothing in the design was changed.
+ECO 1 on release 1.0's database) and its shift sign-off (``build/signoff/megaclite_fec_eco1-shift``),
+and the baseline layout's sign-off of both workloads, given at the end. Nothing in the design
+was changed.
 
 Release 1.1 by group and unit
 =============================
@@ -208,18 +209,19 @@ What we take from it
 
 The four arrays are enough. Gating the scheduler's flags and marks and the fill flags in
 groups of 16, each update queue entry and each output queue word (5,056 flops behind 336
-gates) brings release 1.1's standard cells from 20.49 mW to an estimated
-14.59 mW, 0.81 mW under the target, before anything that the tree builder could save above the
-leaf nets. In groups of 8 the figure is 14.78 mW. The engines' pipeline registers are not
-needed: gated by their stages' valid bits (stages are loaded in 14% and 9% of cycles in the
-two engines) they would save 0.38 mW for 42 gates on enable paths inside the engines.
+gates) brings release 1.1's standard cells from 20.49 mW to an estimated 14.59 mW, 0.81 mW
+under the target, before anything that the tree builder could save above the leaf nets. In
+groups of 8 the figure is 14.78 mW. On the baseline layout, which starts at 19.96 mW, the
+same gates leave 14.07 mW. The engines' pipeline registers are not needed: gated by their
+stages' valid bits (stages are loaded in 14% and 9% of cycles in the two engines) they would
+save 0.38 mW for 42 gates on enable paths inside the engines.
 
 The margin has to cover what the estimate leaves out: lockup latches, the enable logic of
 the gates, enable fractions above their bounds, and any leaf buffers that the tree builder
 adds for the gates. So we also gate the configuration, status and counter registers and the
 stall-step registers, which load a few times a block: 32 more gates for 0.79 mW, which
-brings the estimate to 13.80 mW with 16 flags a gate. The flip registers (0.13 mW, 8 gates)
-and the engines stay on their group clocks.
+brings the estimate to 13.80 mW with 16 flags a gate (13.29 mW on the baseline). The flip
+registers (0.13 mW, 8 gates) and the engines stay on their group clocks.
 
 In shift every functional gate is open through ``scan_en``. Run on the shift sign-off with
 every gate open, the script puts the cost of the chosen gates (16 flags a gate) at 0.16 mW,
@@ -229,7 +231,73 @@ with 8 flags a gate.
 The baseline layout
 ===================
 
-The baseline layout's sign-off had not finished when this record was written.
+The baseline layout is main's RTL, with release 1.1's function, laid out by the whole flow
+rather than by ECO 1 on release 1.0's database. Its sign-off (``signoff/megaclite_fec-func``
+and ``-shift`` in its own build folder) ends in FAIL on the record item alone, with the power,
+IR and the 27 other items passed. Its decoding workload toggles every register exactly as in
+release 1.1 (every bank's ``load >=`` and ``changes/cycle`` agree), so only the layout
+differs. Its clock tree is smaller (538 cells against 620), and the standard cells draw
+0.52 mW less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - release 1.1, decoding
+     - baseline, decoding
+     - release 1.1, shift
+     - baseline, shift
+   * - clock network
+     - 5.986
+     - 5.334
+     - 1.496
+     - 1.334
+   * - sequential
+     - 9.245
+     - 9.184
+     - 4.290
+     - 4.294
+   * - combinational
+     - 5.255
+     - 5.444
+     - 6.028
+     - 6.085
+   * - standard cells
+     - 20.487
+     - 19.963
+     - 11.814
+     - 11.714
+   * - macro
+     - 22.164
+     - 22.182
+     - 21.732
+     - 21.740
+   * - all
+     - 42.651
+     - 42.144
+     - 33.546
+     - 33.453
+
+The candidate estimate on the baseline, with 16 flags a gate:
+
+::
+
+    candidate                           flops  gates  enable  flops saved  tree saved  gates cost  saving  cumulative  standard cells  tree above
+    scheduler flags and marks            1792    112  0.0012        1.750       0.521       0.146   2.125       2.125          17.838       0.438
+    fill flags                            512     32  0.0011        0.493       0.147       0.042   0.599       2.723          17.239       0.122
+    update network queue entries         1792    128  0.0016        1.695       0.515       0.167   2.043       4.767          15.196       0.485
+    output queue banks                    960     64  0.0028        0.931       0.277       0.084   1.124       5.891          14.072       0.270
+    flip registers                        124      8  0.0648        0.114       0.031       0.011   0.134       6.025          13.937       0.028
+    configuration, status and counters    521     26  0.0003        0.515       0.142       0.034   0.623       6.649          13.314       0.122
+    scheduler stall-step registers        130      6  0.0002        0.129       0.038       0.008   0.159       6.807          13.155       0.034
+    engine pipeline registers             378     42  0.1150        0.328       0.106       0.061   0.373       7.181          12.782       0.101
+
+The savings agree with release 1.1's within 0.01 mW a candidate, since the flops and the leaf
+nets' load per pin (6.98 pF over 8,797 pins) hardly differ. Only the ``tree above`` falls with
+the smaller tree. From the baseline's 19.96 mW, the four arrays leave an estimated 14.07 mW
+and the chosen set 13.29 mW. The root gates check again within 0.04 uW (0.79 to 0.80 uW
+against 0.81 to 0.83 uW open in decoding, 0.69 uW against 0.69 to 0.71 uW in shift). In shift
+the chosen gates cost 0.16 mW on the baseline's 11.71 mW of standard cells.
 
 Commands
 ========
@@ -242,6 +310,8 @@ From the repository root:
     python3 scripts/power_breakdown.py build/signoff/megaclite_fec_eco1-func --flags-per-gate 16
     python3 scripts/power_breakdown.py build/signoff/megaclite_fec_eco1-shift --scan-shift
     python3 scripts/power_breakdown.py build/signoff/megaclite_fec_eco1-shift --scan-shift --flags-per-gate 16
+
+and the same on the baseline's ``signoff/megaclite_fec-func`` and ``signoff/megaclite_fec-shift``.
 
 The script reads ``report.json``, ``power/instances.tsv``, ``power/clocks.log`` and
 ``activity/activity.tcl`` of the run, ``layout/final.v`` (or ``--netlist``), the kit's LEF
@@ -264,5 +334,5 @@ What was not checked
 * The gate's internal power assumes 20 ps of clock slew at the gate, the leaf slew in release
   1.1's typical timing reports, and at most two enable transitions for each cycle in which an
   array's gate opens.
-* The figures are release 1.1's. The RTL of revision 2.0 will move logic and registers, and
-  only its own sign-off decides the target.
+* The figures are those of release 1.1 and the baseline layout. The RTL of revision 2.0 will
+  move logic and registers, and only its own sign-off decides the target.
