@@ -574,3 +574,13 @@ and are balanced with its registers. The APB domain has its own tree behind the 
 multiplexer that selects ``pclk`` or group 3. The trees are built with a skew bound of 40 ps
 and estimated on M5 wires, and hold is repaired in every mode on these same trees, shift
 included.
+
+Since revision 2.0 each group tree has a second level of clock gates, the gates of the
+register banks. The placement puts each bank gate at the centre of its flops, and the tree
+builder balances the gated and ungated sinks of a group to one insertion delay (about
+470 ps at SS and 215 ps at FF, within about 20 ps over all sinks of a group). A bank gate's
+own clock pin is earlier than its flops by the delay of the branch behind it, which comes
+off the time for its enable. The enable's setup and hold checks on the bank gates are
+timed and repaired in every mode at both corners. Chains step between the branches of a
+group wherever a gated word ends, and a lockup latch is inserted after the tree only on a
+step that fails shift hold at FF before hold repair.

@@ -228,6 +228,15 @@ every gate open, the script puts the cost of the chosen gates (16 flags a gate) 
 on 11.81 mW of standard cells and 33.55 mW in all, and that of every candidate at 0.25 mW
 with 8 flags a gate.
 
+This analysis ran beside the RTL work of revision 2.0, not ahead of it: the gated banks were
+written from the plan's list of holding registers at the same time, and this record was
+committed after them. The RTL gates more than the set chosen here. Following the plan's fix
+for the power margin, the engines' pipeline registers are gated by their stages' valid bits,
+and so are the flip registers, the update network's lanes and stages and several registers
+that load with a valid bit (7,080 flops behind 488 gates, against 5,577 behind 368 in the
+chosen set). Whether that was needed is settled by revision 2.0's own sign-off, in *Power
+recovery*.
+
 The baseline layout
 ===================
 
