@@ -233,7 +233,7 @@ written from the plan's list of holding registers at the same time, and this rec
 committed after them. The RTL gates more than the set chosen here. Following the plan's fix
 for the power margin, the engines' pipeline registers are gated by their stages' valid bits,
 and so are the flip registers, the update network's lanes and stages and several registers
-that load with a valid bit (7,080 flops behind 488 gates, against 5,577 behind 368 in the
+that load with a valid bit (7,080 flops behind 488 gates, against 5,707 behind 368 in the
 chosen set). Whether that was needed is settled by revision 2.0's own sign-off, in *Power
 recovery*.
 
