@@ -7,5 +7,6 @@ to_ns = "steady_end_ns"
 
 # Revision 2.0 takes a quarter off release 1.1's 20.49 mW of standard-cell power
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 15.4

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Deliberate test bug: moves one register bank of a synthesized netlist to shift group 0.
 
+The bank is given as a regular expression of its instance names.
+
 Every clock pin under the bank's instance name (its flops, or its leaf clock
 gates) that hangs on the root gate of group 1, 2 or 3 is moved to the net of
 group 0's root gate. Used to see the synthesized group balance check fail.
@@ -9,7 +11,7 @@ group 0's root gate. Used to see the synthesized group balance check fail.
 import re
 import sys
 
-BANK = "u_scheduler.u_row_flags."
+BANK = r"u_scheduler\.g_slice\[\d+\]\.u_row_flags\."
 
 
 def main():
@@ -36,7 +38,7 @@ def main():
         start, end = clock.span(1)
         return statement.group(0)[:start] + group_nets[0] + statement.group(0)[end:]
 
-    instance = re.compile(r"^  \S+ \\" + re.escape(bank) + r"\S* \s*\(.*?\);", re.S | re.M)
+    instance = re.compile(r"^  \S+ \\" + bank + r"\S* \s*\(.*?\);", re.S | re.M)
     text = instance.sub(move, text)
     if moved == 0:
         sys.exit(f"bank_one_group: no clock pin of {bank} on groups 1 to 3 in {path}")
