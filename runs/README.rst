@@ -216,3 +216,15 @@ beside this file give the cause and fix of the runs that changed the design.
      - 8,252 and 8,238
      - power_breakdown.rst (standard cells 20.49 and 19.96 mW, an estimated 14.59 and
        14.07 mW with the four arrays gated)
+   * - Revision 2.0's working sign-off of both variants with ``--record``, against release 1.1
+       and the baseline layout: SIGNOFF FAIL on the power goal's configuration and two faults
+     - 43ba96c
+     - GDS
+     - +0.2340 (BIST); +0.2357 func
+     - 0
+     - +0.0104
+     - 0 edges short of tracks
+     - 0
+     - 8,012
+     - power_recovery.rst (standard cells 11.47 mW in decoding, goal 15.4 met; 7,080 flops
+       behind 488 gates, open in 2.4% of cycles on average)
