@@ -161,31 +161,33 @@ foreach centre {0.16667 0.5 0.83333} {
 
 # Pins
 # Data in, clock and reset on the west edge, data out on the east, and
-# APB, scan and the test port on the south. Buses keep their bit order.
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# APB, scan and the test port on the south. The positions are release 1.1's,
+# read from its pin order, and every signal port must be in it.
+set pin_width 0.024
+set pin_depth 0.084
+set pin_file [open [file dirname [info script]]/megaclite_fec.pins]
+set placed_pins {}
+while {[gets $pin_file line] >= 0} {
+  if {[string match "#*" $line] || [lindex $line 0] in {"" pin}} {
+    continue
   }
-  return [lsort -dictionary $names]
+  lassign $line name direction edge layer offset x y
+  if {$edge in {west east}} {
+    set size [list $pin_depth $pin_width]
+  } else {
+    set size [list $pin_width $pin_depth]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
+    -force_to_die_boundary -placed_status
+  lappend placed_pins $name
 }
-
-set_io_pin_constraint -pin_names [concat [ports_matching in_*] clk rst_n] -region left:*
-set_io_pin_constraint -pin_names [ports_matching in_data*] -group -order
-set_io_pin_constraint -pin_names [ports_matching out_*] -region right:*
-set_io_pin_constraint -pin_names [ports_matching out_data*] -group -order
-set_io_pin_constraint -pin_names [ports_matching out_status*] -group -order
-
-set south_ports [concat [ports_matching apb_*] pclk presetn [ports_matching scan_*] \
-  test_mode [ports_matching bist_*]]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-foreach bus {apb_paddr* apb_pwdata* apb_prdata* scan_in* scan_out*} {
-  set_io_pin_constraint -pin_names [ports_matching $bus] -group -order
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_pins} {
+    error "port [$bterm getName] is not in the pin order"
+  }
 }
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 1.0
+puts "pins placed from the pin order: [llength $placed_pins]"
 
 # Taps
 # The kit allows 30 um from any cell to a tap. Taps every 25 um leave no
