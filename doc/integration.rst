@@ -13,6 +13,22 @@ The behaviour at the ports and registers is in *Megaclite-FEC interface*, and th
 block timing and modes are in *Megaclite-FEC decoder slice*. These notes cover what the chip
 has to provide around the block.
 
+Changes in release 2.0
+======================
+
+Release 2.0 gates the clocks of the register banks that hold their value (*Megaclite-FEC
+decoder slice*, Gated register banks). For the chip the block keeps release 1.1's outline,
+pins, pin order, layers, M7 bands, power grid and bump alignment, and its ports behave as
+before. What changes is the content of the hand-off views: a new netlist, GDS, abstract
+(same pins and band openings), parasitics, constraints and timing models. The clock reaches
+the block's registers later than in release 1.1 (a mean of 420 ps at SS and 228 ps at
+FF, against 373 and 204 ps), since the trees now pass a second level of gates, so the chip
+balances the equalizer's and the framer's clocks to the new figure. The scan chains keep
+their ports, groups and timing rules, but their cell order is new. In sustained decoding a
+copy draws 34.26 mW (12.08 mW of standard cells and 22.2 mW of macros) against 42.65 mW,
+about 134 mW less over the sixteen copies. Scan shift draws 33.6 mW as before (33.5 mW),
+and its static drop still meets the limit.
+
 Pins
 ====
 
@@ -56,8 +72,8 @@ Both clocks enter as ideal clocks at their ports, and the block's own trees take
 registers. The port budgets in the table above do not count from the port. They count from
 the clock at one register near the mean arrival of that clock's registers, which the
 hand-off SDC names with ``-reference_pin`` and whose arrival its header gives. In the
-released layout ``clk`` reaches its registers at a mean of 373 ps at SS and 204 ps at FF,
-and ``pclk`` at 188 ps and 103 ps. The chip balances the equalizer's and the framer's clocks
+released layout ``clk`` reaches its registers at a mean of 420 ps at SS and 228 ps at FF,
+and ``pclk`` at 186 ps and 99 ps. The chip balances the equalizer's and the framer's clocks
 to that insertion delay, and the Liberty models include it in their arcs.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each can be asserted at any
@@ -85,8 +101,9 @@ position of one VDD bump from the block's lower-left corner, which is (25 um, 25
 50 um checkerboard it fixes the place and the polarity of every bump over the block. The
 static drop was also run at the alignments that put the block's hot spots farthest from the
 bumps of each rail, which abutted copies reach. The worst found was 1.50% (VDD, sustained
-decoding), against 2.4% (*Static drop against bump alignment* in ``runs/``). The sixteen
-copies may therefore be placed at any offset from the hand-off alignment, abutted or not. A
+decoding), against 2.4% (*Static drop against bump alignment* in ``runs/``). That study ran
+on release 1.0's layout, and release 2.0, which draws less in decoding and as much in shift,
+was not run at those alignments again. The sixteen copies may therefore be placed at any offset from the hand-off alignment, abutted or not. A
 mirrored or rotated copy changes which straps lie under each bump, and needs its own IR run.
 
 The static IR-drop limit is shared between the levels of the hierarchy, because drops in
@@ -118,8 +135,8 @@ group n mod 4. There are 32 scan chains, eight per group, and chain k (``scan_in
 ``scan_out[k]``) belongs to group k / 8 (rounded down). Chain 12, for example, is in group 1
 and shifts on edges 1, 5, 9 and so on, and its pins are timed against those edges. Every
 unit's registers are spread over the four groups by index, so the flops under each bump fire
-on all four edges in turn and no bump carries more than 1.4 pC of shift charge in one edge.
-The chains are stitched by location and hold 271 to 276 flops each. Their cell order can be
+on all four edges in turn and no bump carries more than 1.5 pC of shift charge in one edge.
+The chains are stitched by location and hold 273 to 276 flops each. Their cell order can be
 read from the final netlist. The shift constraints of the hand-off set the group clocks as
 clocks generated at the root gates, so the chip's own shift constraints must time each chain
 against the edges of its group, as the block's do.

@@ -216,6 +216,29 @@ beside this file give the cause and fix of the runs that changed the design.
      - 8,252 and 8,238
      - power_breakdown.rst (standard cells 20.49 and 19.96 mW, an estimated 14.59 and
        14.07 mW with the four arrays gated)
+   * - Baseline layout: release 1.1's function (ECO 1 folded into the RTL) through the whole
+       flow and sign-off of both variants, before any gating
+     - 1c2896a
+     - GDS
+     - +0.2299
+     - 0
+     - +0.0099
+     - 0 edges short of tracks
+     - 0
+     - 8,238
+     - power_breakdown.rst, power_recovery.rst (SIGNOFF FAIL on the record item alone, against
+       release 1.0's row; standard cells 19.96 mW, 2.6% under release 1.1)
+   * - First layout of the gated RTL (475 bank gates) and the project's own checks
+     - b303a05
+     - GDS
+     - +0.2450 (flow's final timing)
+     - 0
+     - +0.0112
+     - 0 edges short of tracks
+     - not run
+     -
+     - power_recovery.rst (per-bump check failed, 37.5% of c4r1 VSS on group 2; one lockup
+       latch; utilization 50.2% against 52 +- 1)
    * - Revision 2.0's working sign-off of both variants with ``--record``, against release 1.1
        and the baseline layout: SIGNOFF FAIL on the power goal's configuration and two faults
      - 43ba96c
@@ -228,3 +251,16 @@ beside this file give the cause and fix of the runs that changed the design.
      - 8,012
      - power_recovery.rst (standard cells 11.47 mW in decoding, goal 15.4 met; 7,080 flops
        behind 488 gates, open in 2.4% of cycles on average)
+   * - Pins placed from release 1.1's pin order: the baseline and the first gated layouts had
+       pins of their own, from the pin placer. Layout again at eight threads, the project's own
+       checks, and sign-off of the recorded figures of both variants with ``--record``
+     - efd3847
+     - GDS
+     - +0.2155; +0.1626 BIST
+     - 0
+     - +0.0119
+     - 0 edges short of tracks
+     - not run
+     - 8,019
+     - pin order and abstract equal release 1.1's; every own check passed; standard cells
+       12.08 mW in decoding
