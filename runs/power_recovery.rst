@@ -7,7 +7,8 @@ they are clocked only in the cycles in which they load. Its goal is the standard
 in sustained decoding, sign-off's ``power_mw - macro_power_mw``, at 15.4 mW or less, three
 quarters of release 1.1's 20.49 mW. This record sets three layouts side by side, each signed
 off in both power workloads (decoding at 4e-3 in the func variant, scan shift in the shift
-variant):
+variant). Revision 2.0's figures are those of its released layout, and the earlier layout of
+43ba96c appears only under *What failed on the way*.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +23,24 @@ variant):
    * - the baseline layout's sign-off
      - release 1.1's function laid out by the whole flow (main at 1c2896a)
      - SIGNOFF FAIL in both variants on the record item alone, 29 other checks passed
-   * - revision 2.0's working sign-off (commit 43ba96c)
-     - the gated RTL, laid out by the whole flow, signed off with ``--record``
-     - SIGNOFF FAIL in both variants, on the faults check and, in func, on the power goal's
-       configuration (below)
+   * - revision 2.0's working sign-off of the released layout (commit efd3847)
+     - the gated RTL with release 1.1's pins, laid out by the whole flow at eight threads and
+       signed off with the configuration of 7e3023f, ``--record`` and ``--only
+       lock,bench,placement,size,sdc,constrained,exceptions,slack,power,routing``
+     - SIGNOFF PARTIAL in both variants, 10 passed each and none failed (record not
+       applicable, the other checks not run)
+   * - release 2.0's run (7e3023f)
+     - ``make signoff`` in a clean clone, with the same routed netlist and DEF byte for byte
+     - used here for its IR check only, which passed in both variants
 
-The goal is met. Revision 2.0's decoding run gives 33.625 mW in all and 22.159 mW to the
-macros, so the standard cells draw **11.47 mW**, 3.93 mW under the goal and 44% below release
-1.1. The sign-off command did not judge this itself, as told under *What failed*.
+The baseline layout's pins were placed by the pin placer, so its pin order differs from
+release 1.1's from line 14 on. The released layout of revision 2.0 has release 1.1's pin
+order and abstract.
+
+The goal is met. Revision 2.0's decoding run gives 34.263 mW in all and 22.180 mW to the
+macros, so the standard cells draw **12.08 mW**, 3.32 mW under the goal and 41% below release
+1.1. This is the difference of two figures of sign-off. The goals check was not among the
+checks of that run, so the command did not judge the goal itself.
 
 Power by group
 ==============
@@ -50,76 +61,76 @@ the specified 21.6 mW plus what the power table gives to the nets that the macro
    * - clock network
      - 5.986
      - 5.334
-     - 3.705
+     - 4.229
      - 1.496
      - 1.334
-     - 2.306
+     - 2.454
    * - sequential
      - 9.245
      - 9.184
-     - 2.676
+     - 2.728
      - 4.290
      - 4.294
-     - 4.214
+     - 4.247
    * - combinational
      - 5.255
      - 5.444
-     - 5.087
+     - 5.126
      - 6.028
      - 6.085
-     - 5.212
+     - 5.204
    * - standard cells (``power_mw - macro_power_mw``)
      - 20.487
      - 19.963
-     - **11.467**
+     - **12.083**
      - 11.814
      - 11.714
-     - 11.732
+     - 11.905
    * - macro
      - 22.164
      - 22.182
-     - 22.159
+     - 22.180
      - 21.732
      - 21.740
-     - 21.729
+     - 21.738
    * - all (``power_mw``)
      - 42.651
      - 42.144
-     - 33.625
+     - 34.263
      - 33.546
      - 33.453
-     - 33.461
+     - 33.643
 
-In decoding the flops' own power fell from 9.25 to 2.68 mW and the clock network from 5.99 to
-3.71 mW. The power breakdown record had estimated 13.80 mW for a smaller set of gates, with
+In decoding the flops' own power fell from 9.25 to 2.73 mW and the clock network from 5.99 to
+4.23 mW. The power breakdown record had estimated 13.80 mW for a smaller set of gates, with
 the tree above the leaf nets left as it was. The RTL gates more banks (7,080 flops against
 5,707), and the tree was built again around the gates.
-The clock network now has 1,622 cells: 1,129 tree buffers, the 488 leaf gates, the four root
-gates and the APB clock multiplexer. The leaf gates themselves draw 0.166 mW, and the tree
-buffers 3.531 mW.
+The clock network now has 1,841 cells: 1,348 tree buffers, the 488 leaf gates, the four root
+gates and the APB clock multiplexer. The leaf gates themselves draw 0.168 mW, and the tree
+buffers 4.052 mW.
 
 In shift every functional gate is held open by ``scan_en``, so shift power is about that of
-release 1.1 (11.73 against 11.81 mW). The clock network rose by 0.81 mW, the gates and the
-second tree level, and the flops and logic fell by 0.89 mW.
+release 1.1 (11.91 against 11.81 mW). The clock network rose by 0.96 mW, the gates and the
+second tree level, and the flops and logic fell by 0.87 mW.
 
 By unit, with the power breakdown script (decoding, standard cells in mW):
 
 ::
 
     unit                release 1.1   2.0
-    u_front_end             5.280    4.751
-    u_update_network        3.957    0.981
-    u_scheduler             3.780    0.779
-    u_output                2.720    1.272
-    u_data_store            0.865    0.885
-    u_syndrome_store        0.857    0.800
-    (between units)         0.846    0.818
-    u_apb_regs              0.533    0.148
-    g_engine[0]             0.458    0.249
-    g_engine[1]             0.459    0.170
-    u_sequencer             0.432    0.233
-    u_mbist                 0.271    0.346
-    others                  0.031    0.034
+    u_front_end             5.280    4.972
+    u_update_network        3.957    1.098
+    u_scheduler             3.780    0.930
+    u_output                2.720    1.299
+    u_data_store            0.865    0.896
+    u_syndrome_store        0.857    0.781
+    (between units)         0.846    0.816
+    u_apb_regs              0.533    0.185
+    g_engine[0]             0.458    0.265
+    g_engine[1]             0.459    0.183
+    u_sequencer             0.432    0.261
+    u_mbist                 0.271    0.372
+    others                  0.031    0.027
 
 The front end is now the largest user, since its syndrome sums and tile registers load in a
 quarter to three quarters of cycles and stay on their group clocks.
@@ -167,7 +178,8 @@ takes a gate's enabled fraction as the transitions on its GCLK pin over those on
 Over revision 2.0's decoding run the 488 leaf gates are open in 2.39% of cycles on average.
 The median is 0.41%, the 90th percentile 6.70% and the highest 50.0%. Fourteen gates never
 open and 341 are open in under 1% of cycles. Weighted by the flops behind each gate, the mean
-is 2.89%. The four root gates are open in every cycle.
+is 2.89%. The four root gates are open in every cycle. The layout of 43ba96c gave the same
+fractions.
 
 ::
 
@@ -204,7 +216,7 @@ sign-off's ``placed_cells`` and ``cell_area_um2``.
    * - flops
      - 8,775 (3,206.8)
      - 8,775 (3,206.6)
-     - 8,777 (3,205.5)
+     - 8,777 (3,207.3)
    * - leaf clock gates
      - 0
      - 0
@@ -220,23 +232,23 @@ sign-off's ``placed_cells`` and ``cell_area_um2``.
    * - clock buffers
      - 615 (136.5)
      - 533 (108.0)
-     - 1,129 (245.8)
+     - 1,348 (276.7)
    * - hold buffers
      - 2,291 (184.5), 2.24%
      - 2,377 (189.0), 2.29%
-     - 2,791 (226.0), 2.82%
+     - 2,550 (203.8), 2.54%
    * - other buffers and inverters
      - 12,683 (691.5)
      - 13,248 (719.7)
-     - 11,023 (606.9)
+     - 10,826 (601.1)
    * - logic
      - 33,542 (4,031.9)
      - 33,235 (4,014.0)
-     - 30,507 (3,599.1)
+     - 30,523 (3,600.5)
    * - standard cells
      - 57,910 (8,252.2)
      - 58,172 (8,238.4)
-     - 54,719 (8,012.5)
+     - 54,516 (8,018.5)
    * - synthesized cells
      - 50,869
      - 50,869
@@ -247,7 +259,7 @@ sign-off's ``placed_cells`` and ``cell_area_um2``.
      - 52.5%
 
 The gated banks lose their hold multiplexers, so synthesis gives 3,983 fewer cells and the
-logic 433 um2 less area. The leaf gates and 514 more tree buffers add 1,002 cells.
+logic 431 um2 less area. The leaf gates and 733 more tree buffers add 1,221 cells.
 
 Setup and hold by mode
 ======================
@@ -264,23 +276,25 @@ Sign-off's worst slack in ps, setup at SS and hold at FF, from ``report.json``:
    * - func
      - +229.8 / +9.9
      - +229.9 / +9.9
-     - +235.7 / +10.4
+     - +215.5 / +11.9
    * - shift
      - +280.6 / +9.9
      - +280.8 / +11.5
-     - +284.2 / +10.4
+     - +270.5 / +11.9
    * - capture
      - +275.1 / +9.9
      - +275.2 / +11.5
-     - +281.0 / +10.4
+     - +260.8 / +11.9
    * - BIST
      - +148.6 / +9.9
      - +239.6 / +11.5
-     - +234.0 / +10.4
+     - +162.6 / +11.9
 
-The flow's own final timing of revision 2.0 gives +222.7 ps func, +268.2 shift, +256.0
-capture and +217.3 BIST at SS, and +10.6 ps hold at FF in every mode. Its clock gate checks
-time the leaf gates' enables in func at worst +264.8 ps setup at SS and +55.8 ps hold at FF.
+Hold at SS is +24.8 ps in every mode. The worst BIST path of revision 2.0 runs from the
+memory BIST controller's ``u_active`` flop to the write data of data macro 0 (``wd_in[38]``).
+The flow's own final timing of revision 2.0 gives +210.0 ps func, +258.1 shift, +255.3
+capture and +141.3 BIST at SS, and +11.9 ps hold at FF in every mode. Its clock gate checks
+time the leaf gates' enables in func at worst +246.9 ps setup at SS and +65.9 ps hold at FF.
 Revision 2.0 adds no timing exception. Sign-off counts 1,380 excepted endpoints, against
 1,388 for release 1.1 and 1,390 for the baseline.
 
@@ -288,7 +302,8 @@ IR drop per rail
 ================
 
 Static drop from each run's IR check (``ir/VDD`` and ``ir/VSS``), against 2.4% at the
-workload's own power:
+workload's own power. Revision 2.0's figures are those of release 2.0's run, since its working
+sign-off left out the IR check.
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +315,26 @@ workload's own power:
    * - VDD, decoding
      - 1.274%
      - 1.204%
-     - 1.201%
+     - 1.279%
    * - VSS, decoding
      - 0.901%
      - 1.078%
-     - 0.848%
+     - 0.897%
    * - VDD, shift
      - 0.991%
      - 0.989%
-     - 0.975%
+     - 0.976%
    * - VSS, shift
      - 0.754%
      - 0.748%
-     - 0.742%
+     - 0.743%
 
-Revision 2.0's worst points are a tree buffer of group 0 for VDD in decoding
-(``clkbuf_5_0_0__010059_``, 8.41 mV) and syndrome macro 4 in the other three cases.
+In decoding both rails of revision 2.0 drop most beside a tree buffer of group 0
+(``clkbuf_6_6__f__010059_`` at 38.5, 42.4 um, 8.95 mV on VDD and 6.28 mV on VSS). In shift
+the worst point of both rails is syndrome macro 4 (6.83 and 5.20 mV).
 
-What failed
-===========
+What failed on the way
+======================
 
 The first layout of the gated RTL (main's f339601, 475 leaf gates) failed the per-bump group
 check. The VSS bump area c4r1 held 320 flops, and group 2 had 37.5% of them against a limit
@@ -353,21 +369,103 @@ hold at FF, no lockup latch, hold buffers at 2.82% of cell area. The scan shift 
 on the routed netlist, the four-state checks on RTL and netlist and the decode core bench
 passed too.
 
-Revision 2.0's sign-off still ends in SIGNOFF FAIL, in func with 27 passed and in shift with
-28. Three items failed, none of them on the design's figures:
+The first full working sign-off of the gated RTL, on the layout of 43ba96c, ended in SIGNOFF
+FAIL, in func with 27 passed and in shift with 28. Three items failed, none of them on the
+design's figures:
 
-* The power goal in ``signoff/workload_func.toml`` gives the formula as its ``figure``, and
-  the command reads that as the name of a figure: ``error power_mw_-_macro_power_mw: this run
-  measured no figure power_mw - macro_power_mw``. The goal needs a name of its own in
-  ``figure`` and the formula in ``value``. Until then the figure above is computed from
-  ``power_mw`` and ``macro_power_mw`` in ``report.json``.
-* The fault ``four_state_lost_reset``: its patch no longer applies to
+* The power goal in ``signoff/workload_func.toml`` gave the formula as its ``figure``, and
+  the command read that as the name of a figure: ``error power_mw_-_macro_power_mw: this run
+  measured no figure power_mw - macro_power_mw``.
+* The fault ``four_state_lost_reset``: its patch no longer applied to
   ``rtl/fec_output.sv`` (``1 out of 1 hunk FAILED``).
-* The fault ``synthesis_bank_one_group``: its build looks for ``u_scheduler.u_row_flags.``,
+* The fault ``synthesis_bank_one_group``: its build looked for ``u_scheduler.u_row_flags.``,
   which the gated RTL has split into slices (``no clock pin of u_scheduler.u_row_flags. on
-  groups 1 to 3``), so the build fails and catches nothing.
+  groups 1 to 3``), so the build failed and caught nothing.
 
 The record item was not applicable, since the run wrote its 22 figures with ``--record``.
+The fix (a3842dc) gives the goal a name of its own and the formula as its value
+(``figure = "standard_cell_power_mw"``, ``value = "power_mw - macro_power_mw"``), cuts the
+fault's patch again for the gated output unit, and names the scheduler's row flag slices by
+a pattern (``u_scheduler\.g_slice\[\d+\]\.u_row_flags\.``).
+The working sign-off of the released layout did not run the faults check, so this record
+does not show the two mended faults caught.
+
+That layout also had pins of its own. The floorplan placed the pins with the pin placer, whose
+result follows the netlist, so its pin order differed from release 1.1's from line 14 on
+(``clk``, for example, sat 30.3 um up the west edge instead of 88.7 um). Commit efd3847
+places every signal pin from release 1.1's pin order (``flow/megaclite_fec.pins``). The
+released layout's pin order file and abstract (LEF macro, pins and obstructions) are
+byte-identical to release 1.1's. It was also laid out at the Makefile's default of eight
+threads, against six for 43ba96c, because a layout repeats exactly only at a fixed thread
+count and the release command uses the default.
+
+The two layouts before and after, from their sign-off runs (IR of the released layout from
+release 2.0's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - layout of 43ba96c
+     - released layout (efd3847)
+   * - standard cells, decoding (mW)
+     - 11.467
+     - 12.083
+   * - clock network, sequential, combinational, decoding (mW)
+     - 3.705, 2.676, 5.087
+     - 4.229, 2.728, 5.126
+   * - macro, decoding (mW)
+     - 22.159
+     - 22.180
+   * - standard cells, shift (mW)
+     - 11.732
+     - 11.905
+   * - clock network, sequential, combinational, shift (mW)
+     - 2.306, 4.214, 5.212
+     - 2.454, 4.247, 5.204
+   * - clock tree buffers
+     - 1,129 (245.8 um2)
+     - 1,348 (276.7 um2)
+   * - hold buffers
+     - 2,791, 2.82% of cell area
+     - 2,550, 2.54% of cell area
+   * - standard cells placed
+     - 54,719 (8,012.5 um2)
+     - 54,516 (8,018.5 um2)
+   * - setup at SS, func / shift / capture / BIST (ps)
+     - +235.7 / +284.2 / +281.0 / +234.0
+     - +215.5 / +270.5 / +260.8 / +162.6
+   * - hold at FF, every mode (ps)
+     - +10.4
+     - +11.9
+   * - worst bump area of the per-bump group check
+     - c4r1 VSS, 29.0%
+     - c2r2 VDD, 28.2%
+   * - IR drop, decoding, VDD / VSS
+     - 1.201% / 0.848%
+     - 1.279% / 0.897%
+   * - IR drop, shift, VDD / VSS
+     - 0.975% / 0.742%
+     - 0.976% / 0.743%
+
+The released layout draws 0.62 mW more in its standard cells, and 0.52 mW of that is the
+clock network. By the power breakdown script the cells that drive register clock pins draw
+about the same (1.413 against 1.384 mW), and the tree above them takes 0.50 mW of the rise
+(984 cells and 2.815 mW against 773 cells and 2.320 mW). The tree builder made 1,345 buffers
+on ``clk`` against 1,126, with 1,130 leaf buffers against 963 and 29,090 um of clock wire
+against 27,444 um, in 8 to 11 levels against 11 to 13. Its latency (444.5 to 462.7 ps
+against 440.8 to 461.0 ps) and skew (18.1 against 20.3 ps) stayed about the same.
+
+The placement under the tree differs too. Its wires are 4.2% longer after detailed placement
+(476,577 against 457,205 um), the flops behind each leaf gate spread over a bounding box of
+18.9 um half-perimeter on average against 17.3 um (9,218 against 8,419 um over the 488 gates,
+from ``5_place.def``), and placement moved 410 leaf gates to the centre of their flops against
+362. We did not find which of the two changes, the pins or the thread count, led to the
+larger tree, since no layout was made with one of them alone. The larger tree also shows in
+the decoding IR drop on VDD, 1.279% against 1.201%, whose worst point is a tree buffer of
+group 0 in both layouts. The released layout still meets the goal by 3.32 mW and every IR
+limit with room.
+
 The baseline layout's sign-off failed the record item alone, because its figures were compared
 with release 1.0's recorded row: ``setup_slack_ns`` 0.22994 against 0.1486 (BIST setup has more
 slack on the new layout), and 1,390 excepted endpoints against 1,388. Its other 29 checks passed.
@@ -397,15 +495,20 @@ on a kit folder without LEF views.
 What was not checked
 ====================
 
-* The goal was not judged by the sign-off command, because of the goal's configuration. The
-  figure is the difference of two figures that the command did measure.
+* The goal was not judged by the sign-off command in revision 2.0's working sign-off, whose
+  ``--only`` list leaves out the goals check. The figure is the difference of two figures that
+  the command did measure.
+* That run also left out the IR, grid, DRC, LVS, equivalence, gate simulation, coverage,
+  mutant and faults checks, among others. The IR figures come from release 2.0's run, whose
+  routed netlist and DEF equal those of the working sign-off byte for byte. Its other results
+  are not part of this record.
 * The enabled fraction covers the decoding workload only. In shift every gate is open, and
   capture and BIST were not simulated for activity.
-* Revision 2.0's runs are those of the working build, not of a clean clone with ``make
-  signoff``, and ``--release`` was not given. A later run in that build has since replaced
-  the run folders, so the figures above were read before that, and the final version of
-  ``gate_activity.py`` was run again on release 1.1 and the baseline only. Its last change
-  removed an unused branch and leaves the output as it was.
-* The two faults were not mended here, so the faults check is not passed for revision 2.0.
+* ``gate_activity.py`` and ``power_breakdown.py`` were run on the run folders of the released
+  layout's working sign-off for this record. The power and enabled fractions of the layout of
+  43ba96c were read from its run folders before they were replaced. Its routed netlist is
+  kept, and the final ``gate_activity.py`` gives the same cells by kind from it.
+* We did not find which of the two changes between the layouts of 43ba96c and efd3847, the
+  pins or the thread count, made the clock tree larger.
 * Power by unit assigns the clock tree's cells by the registers below them. It is the power
   breakdown script's estimate, not a figure of sign-off.
