@@ -31,7 +31,7 @@ variant). Revision 2.0's figures are those of its released layout, and the earli
        applicable, the other checks not run)
    * - release 2.0's run (7e3023f)
      - ``make signoff`` in a clean clone, with the same routed netlist and DEF byte for byte
-     - used here for its IR check only, which passed in both variants
+     - used here for its IR and goals checks, which passed in both variants
 
 The baseline layout's pins were placed by the pin placer, so its pin order differs from
 release 1.1's from line 14 on. The released layout of revision 2.0 has release 1.1's pin
@@ -40,7 +40,8 @@ order and abstract.
 The goal is met. Revision 2.0's decoding run gives 34.263 mW in all and 22.180 mW to the
 macros, so the standard cells draw **12.08 mW**, 3.32 mW under the goal and 41% below release
 1.1. This is the difference of two figures of sign-off. The goals check was not among the
-checks of that run, so the command did not judge the goal itself.
+checks of that run. Release 2.0's run on the same layout passed its goals check in both
+variants (5 of 5 items in func).
 
 Power by group
 ==============
@@ -497,11 +498,12 @@ What was not checked
 
 * The goal was not judged by the sign-off command in revision 2.0's working sign-off, whose
   ``--only`` list leaves out the goals check. The figure is the difference of two figures that
-  the command did measure.
+  the command did measure. Release 2.0's run passed its goals check, but the item texts of
+  that check were not read for this record.
 * That run also left out the IR, grid, DRC, LVS, equivalence, gate simulation, coverage,
   mutant and faults checks, among others. The IR figures come from release 2.0's run, whose
-  routed netlist and DEF equal those of the working sign-off byte for byte. Its other results
-  are not part of this record.
+  routed netlist and DEF equal those of the working sign-off byte for byte. Its results other
+  than IR and goals are not part of this record.
 * The enabled fraction covers the decoding workload only. In shift every gate is open, and
   capture and BIST were not simulated for activity.
 * ``gate_activity.py`` and ``power_breakdown.py`` were run on the run folders of the released
