@@ -264,3 +264,25 @@ beside this file give the cause and fix of the runs that changed the design.
      - 8,019
      - pin order and abstract equal release 1.1's; every own check passed; standard cells
        12.08 mW in decoding
+   * - CI (``.ci/run``) in a fresh clone with an empty HOME, beside the working sign-off
+     - efd3847
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 steps passed in about 18 minutes
+   * - Release 2.0 from a clean clone, ``make -j2 signoff SIGNOFF_OPTIONS=--release``: shift
+       SIGNOFF PASS, func SIGNOFF FAIL on the record item alone (the goal's figure was not
+       recorded)
+     - 7e3023f
+     - GDS and sign-off
+     - +0.2155; +0.1626 BIST
+     - 0
+     - +0.0119
+     - 0 edges short of tracks
+     - 0
+     - 8,019
+     - release_2_0.rst (standard cells 12.08 mW, goal met; layout equal to the working one)
