@@ -18,6 +18,7 @@ megaclite_fec-func,max_delays_ns,2.4547
 megaclite_fec-func,period_ns,1.2047
 megaclite_fec-func,power_mw,34.2629
 megaclite_fec-func,setup_slack_ns,0.162623
+megaclite_fec-func,standard_cell_power_mw,12.0827
 megaclite_fec-func,synth_cells,46886
 megaclite_fec-func,timed_endpoints,79058
 megaclite_fec-func,wire_length_um,558899
