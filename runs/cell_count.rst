@@ -242,7 +242,7 @@ From the repository root, with each file list taken from the ``design.json`` of 
 
 ::
 
-    C=/var/cache/megaclite_fec/cells
+    C=$PWD/build/cells
     files() { python3 -c "import json; print(' '.join('$C/$1/' + f for f in json.load(open('$C/$1/design.json'))['files']))"; }
     mkdir -p $C/before $C/current
     git archive b95e18b rtl design.json | tar -x -C $C/before
