@@ -286,3 +286,14 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,019
      - release_2_0.rst (standard cells 12.08 mW, goal met; layout equal to the working one)
+   * - Release 2.0 from a clean clone after recording the goal's figure: SIGNOFF PASS in both
+       variants, every own check passed
+     - 32ef4c0
+     - GDS and sign-off
+     - +0.2155; +0.1626 BIST
+     - 0
+     - +0.0119
+     - 0 edges short of tracks
+     - 0
+     - 8,019
+     - release_2_0.rst

@@ -2,9 +2,9 @@
 Release 2.0
 ===========
 
-Release 2.0 is revision 2.0, gated register banks, with release 1.1's function, pins and
-outline (``runs/power_recovery.rst``). Commit 7e3023f was cloned into an empty folder with an
-empty build folder, and ``make -j2 signoff SIGNOFF_OPTIONS=--release`` rebuilt it from
+Release 2.0 is commit 32ef4c0: revision 2.0, gated register banks, with release 1.1's
+function, pins and outline (``runs/power_recovery.rst``). For the first release run, commit
+7e3023f was cloned into an empty folder with an empty build folder, and ``make -j2 signoff SIGNOFF_OPTIONS=--release`` rebuilt it from
 synthesis to the GDS and its hand-off views, ran the sign-off command with the release bars
 in both power variants and the project's own checks. The run took 84 minutes of wall time
 (21 December, 02:39 to 04:03 UTC). The layout came out equal to that of the working build
@@ -64,3 +64,42 @@ in the release run. Run afterwards in the same clone on the release run's views,
 CI (``.ci/run``) passed 10 of 10 steps on efd3847, whose code and scripts are those of
 7e3023f, in a fresh clone with an empty HOME, in about 18 minutes beside the working
 sign-off.
+
+Second release run
+==================
+
+``signoff run -D variant=func --record --only power,goals`` on the released layout then
+wrote the goal's figure to ``runs/signoff.csv`` (12.0827 mW), and commit 32ef4c0 holds it.
+That commit was cloned into another empty folder with an empty build folder, and ``make -j2
+signoff SIGNOFF_OPTIONS=--release`` ran again from synthesis, in 79 minutes of wall time
+(21 December, 04:26 to 05:45 UTC), and make exited with 0:
+
+::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 432 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS megaclite_fec-shift: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       11 of 11 items passed, 440 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS megaclite_fec-func: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks, in the order make ran them:
+
+::
+
+    PASS four-state
+    PASS decode core: 43 blocks equal to the model
+    PASS synthesized group balance: scan flops per group [2185, 2195, 2186, 2205], spread 0.91% of the largest (at most 2%)
+    floorplan and scan checks passed
+    bump group checks passed
+    abstract checks passed: megaclite_fec.lef against 9_4_eco_func.def
+    scan shift passed: 32 chains, 340 shifts per group, longest chain 276 flops
+    PASS four-state
+    implementation checks passed
+    TIMING MODEL PASS: 12388 figures in 8 models within 3 ps of the block's own timing (worst difference 1.25 ps), and no arc that the constraints do not time
+
+The layout of this run equals that of the first (the final DEF identical), so every figure
+above stands for it. Release 2.0 is therefore commit 32ef4c0, signed off in both variants
+with the release bars.
