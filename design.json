@@ -65,10 +65,10 @@
   "plusargs": [
    "+test=workload",
    "+test=directed",
+   "+test=directed +vectors=tests/cases/marks",
    "+test=heavy",
    "+test=protocol",
-   "+test=reset_core",
-   "+test=reset_apb",
+   "+test=reset_core,reset_apb",
    "+test=apb,clear_collision",
    "+test=shift",
    "+test=bist_fault +bist_fault=200,13,1,u_data_store.g_macro[4]",

@@ -12,6 +12,7 @@ from product_code import INFO, SIZE, encode_block
 from status import Status
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+MARKS_FOLDER = "marks"
 
 WORKLOAD_SEED = 4001
 DIRECTED_SEED = 4002
@@ -19,6 +20,7 @@ HEAVY_SEED = 4004
 INCOMPLETE_SEED = 4005
 STALL_SEED = 4006
 CUT_SEED = 4007
+MARKS_SEED = 4008
 
 WORKLOAD_BLOCKS = 8
 WORKLOAD_RATE = 4e-3
@@ -139,6 +141,20 @@ DIRECTED = [
 ]
 
 
+# Never-decoded codewords that draw a conflict. Four errors at columns 16, 103, 196 and 206 decode
+# to flips at 121 and 147, so every row of the rectangle below is rejected by the zero columns
+# 121 and 147, and its columns hold three errors each and fail. Neither column was decoded, so
+# neither is demoted and the block ends without progress after two half-iterations. The
+# transposed rectangle puts the conflicts on rows 121 and 147; its single error at (0, 0) is
+# corrected in half-iteration 0, so the block is still making progress when they come.
+MARKED_LINES = (121, 147)
+MARKS_WORD = (16, 103, 196, 206)
+MARKS_CROSS = (28, 133, 182)
+MARKS = [
+    ("column_never_decoded", [(row, column) for row in MARKS_CROSS for column in MARKS_WORD]),
+    ("row_never_decoded", [(row, column) for row in MARKS_WORD for column in MARKS_CROSS] + [(0, 0)]),
+]
+
 # Stall patterns: every row and column of a rectangle fails, since it holds three errors or more
 SQUARE_ROWS = (25, 90, 163, 241)
 SQUARE_COLUMNS = (3, 77, 150, 236)
@@ -254,6 +270,11 @@ def cut_sources():
     }
 
 
+def marks_blocks():
+    generator = random.Random(MARKS_SEED)
+    return {name: random_codeword(generator) ^ error_block(positions) for name, positions in MARKS}
+
+
 def config_word(config):
     return config.stall_rows | config.stall_columns << 4
 
@@ -310,6 +331,21 @@ def generate(directory, heavy_cut=HEAVY_CUT):
     print(f"{'incomplete':8s} {status.word():08x} {status}")
     write_case(directory, "incomplete", beats_in, incomplete_beats(received, INCOMPLETE_BEATS),
                [status.word()])
+
+    generate_marks(os.path.join(directory, MARKS_FOLDER))
+
+
+def generate_marks(directory):
+    """Cases of the same names as the directed run's, for +vectors: the two blocks of MARKS as
+    directed blocks, the first with the stall step disabled, and both again inside stall limits
+    that let the stall step clear their rectangles."""
+    os.makedirs(directory, exist_ok=True)
+    marks = marks_blocks()
+    decoded_case(directory, "directed", list(marks.values()))
+    decoded_case(directory, "stall_off", [marks["column_never_decoded"]], STALL_OFF)
+    configs = [Config(stall_rows=3, stall_columns=4), Config(stall_rows=4, stall_columns=3)]
+    decoded_case(directory, "stall", list(marks.values()), configs)
+    write_hex(os.path.join(directory, "stall_config.hex"), [config_word(config) for config in configs], 8)
 
 
 def main():

@@ -10,6 +10,9 @@ from gf import h_column
 NAMES = ["workload", "directed", "stall_off", "heavy", "incomplete", "stall", "cut"]
 KINDS = ["in", "out", "status"]
 EXTRA_FILES = ["stall_config.hex", "cut_gap.hex"]
+MARKS_FILES = [os.path.join(gen_cases.MARKS_FOLDER, f"{name}_{kind}.hex")
+               for name in ("directed", "stall_off", "stall") for kind in KINDS] \
+    + [os.path.join(gen_cases.MARKS_FOLDER, "stall_config.hex")]
 BLOCKS = {"workload": 8, "directed": len(gen_cases.DIRECTED), "stall_off": 1, "heavy": 1,
           "incomplete": 1, "stall": len(gen_cases.STALL_BLOCKS), "cut": len(gen_cases.CUT_BLOCKS)}
 
@@ -17,7 +20,7 @@ BLOCKS = {"workload": 8, "directed": len(gen_cases.DIRECTED), "stall_off": 1, "h
 def test_vectors_are_current(tmp_path):
     committed = gen_cases.CASES_DIRECTORY
     gen_cases.generate(str(tmp_path))
-    files = [f"{name}_{kind}.hex" for name in NAMES for kind in KINDS] + EXTRA_FILES
+    files = [f"{name}_{kind}.hex" for name in NAMES for kind in KINDS] + EXTRA_FILES + MARKS_FILES
     for file_name in files:
         assert filecmp.cmp(os.path.join(committed, file_name), tmp_path / file_name, shallow=False), \
             f"{file_name} differs from what model/gen_cases.py writes"
@@ -132,3 +135,30 @@ def test_protected_column_rejects_alone():
     assert result.status.success and result.status.half_iterations == 2
     without = decode(block, Config(reject=False))
     assert without.half_iterations[0].rejected == 0 and without.half_iterations[0].accepted == 2
+
+
+def test_never_decoded_lines_are_not_demoted(monkeypatch):
+    """Each marks block rejects its decodes on the zero lines 121 and 147 alone. Were line 147
+    taken as decoded, its conflict would demote it, which counts as progress, and the block
+    would end later with another status word."""
+    from decoder import COLUMNS, ROWS, _Block
+    blocks = gen_cases.marks_blocks()
+    expected = {}
+    for name, dimension in (("column_never_decoded", COLUMNS), ("row_never_decoded", ROWS)):
+        syndrome = 0
+        for position in gen_cases.MARKS_WORD:
+            syndrome ^= h_column(position)
+        assert sorted(bdd_decode(syndrome)) == list(gen_cases.MARKED_LINES)
+        result = decode(blocks[name])
+        assert result.status.no_progress and result.status.flips == (1 if dimension == ROWS else 0)
+        assert sum(record.rejected for record in result.half_iterations) == len(gen_cases.MARKS_CROSS)
+        expected[name] = (dimension, result.status.word())
+
+    freeze = _Block.freeze
+    for name, (dimension, word) in expected.items():
+        def marked_freeze(self, active, config, dimension=dimension):
+            self.decoded[dimension][147] = True
+            return freeze(self, active, config)
+        monkeypatch.setattr(_Block, "freeze", marked_freeze)
+        assert decode(blocks[name]).status.word() != word
+        monkeypatch.setattr(_Block, "freeze", freeze)
