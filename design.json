@@ -11,6 +11,7 @@
   "rtl/fec_gated_bank.sv",
   "rtl/fec_sram_sp256x128.sv",
   "rtl/fec_sram_tp64x64.sv",
+  "rtl/fec_revision.sv",
   "rtl/fec_apb_regs.sv",
   "rtl/fec_bdd_engine.sv",
   "rtl/fec_data_store.sv",

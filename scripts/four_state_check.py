@@ -12,7 +12,7 @@ import time
 
 import scan_shift_sim
 
-RTL_MODELS = ["AO", "INVBUF", "SEQ"]
+RTL_MODELS = ["AO", "INVBUF", "SEQ", "SIMPLE"]
 NETLIST_MODELS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 MACRO_MODELS = ["fakeram_256x128.v", "fakeregfile_64x64.v"]
 
