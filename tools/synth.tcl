@@ -63,6 +63,16 @@ foreach parameter [setting SYNTH_PARAMETERS {}] {
 }
 read_rtl {*}$rtl_args {*}[setting SYNTH_RTL]
 
+# Metal revision field
+# A kept module alone still passes the tie cells' constants into the ID read
+# logic and drops the cells, so the wrapper's instance is dont_touch. Its tie
+# cells are the RTL's own, apart from those of set_tie_cells above.
+set revision_field [get_cells u_apb_regs.u_revision]
+if {[llength $revision_field] != 1} {
+    error "synth.tcl: no instance u_apb_regs.u_revision"
+}
+set_dont_touch $revision_field
+
 # Functional constraints
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
