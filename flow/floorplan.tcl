@@ -2,6 +2,16 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# Metal revision field
+# Its 16 tie cells stay as synthesis left them, so that a metal ECO can move a
+# bit's net to the other cell of its pair. Repair would otherwise share or
+# remove them like any tie cell.
+set revision_cells [get_cells -hierarchical u_apb_regs.u_revision.*]
+if {[llength $revision_cells] != 16} {
+  error "expected 16 tie cells of the revision field, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+
 # Core size
 # The core is sized for 52% utilization, counting standard cells with taps
 # and macros at global placement after scan insertion, on a 3:2 outline.
