@@ -188,6 +188,17 @@ doc/ir/shift_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VSS.voltage.csv $(c
 check-synth-groups: $(NETLIST)
 	python3 scripts/check_synth_groups.py $(NETLIST)
 
+# Tie-cell pairs of the metal revision field and their way into the ID read
+# data, on NETLIST. REV_FIELD_ROUTED=1 also checks the routed netlist of the
+# final database, and REV_FIELD_EXPECT=0x01 is the value after the metal ECO.
+.PHONY: check-rev-field
+REV_FIELD_EXPECT ?= 0x00
+REV_FIELD_ROUTED ?=
+
+check-rev-field: $(NETLIST) $(if $(REV_FIELD_ROUTED),$(FINAL).odb)
+	python3 scripts/check_rev_field.py --expect $(REV_FIELD_EXPECT) $(NETLIST)
+	$(if $(REV_FIELD_ROUTED),python3 scripts/check_rev_field.py --expect $(REV_FIELD_EXPECT) $(FINAL).v)
+
 # Floorplan and scan targets on the placed design
 check: $(PNR)/5_place.odb
 	python3 scripts/check_floorplan.py --flow flow \

@@ -110,6 +110,14 @@ command = "make -o build/synth/megaclite_fec.v check-synth-groups"
 says = "FAIL synthesized group balance"
 needs = ["build/synth/megaclite_fec.v"]
 
+# One bit of the metal revision field folded into the ID read logic
+[[fault]]
+name = "synthesis_rev_field_folded"
+build = "python3 tests/faults/rev_field_folded.py build/synth/megaclite_fec.v"
+command = "make -o build/synth/megaclite_fec.v check-rev-field"
+says = "FAIL revision field"
+needs = ["build/synth/megaclite_fec.v"]
+
 [[fault]]
 name = "bumps_one_shift_group"
 build = "python3 tests/faults/one_shift_group.py build/pnr/5_place.def"
