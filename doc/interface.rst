@@ -197,7 +197,7 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - RO
      - APB
      - 0x4D46_0100
-     - design identification
+     - bits 31:8 design identification (0x4D46_01), bits 7:0 metal revision
    * - 0x004
      - ``CONFIG``
      - RW
@@ -246,6 +246,10 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - core
      -
      - writing 1 to bit 0 clears the four counters; reads 0
+
+The metal revision in bits 7:0 of ``ID`` is set by wiring in the metal layers rather than
+held in a register. It is 0 in revision 2.1 and 1 in ECO 2, release 2.1's ECO layout, whose
+``ID`` reads 0x4D46_0101.
 
 Counters saturate at 0xFFFF_FFFF. Every counter changes on the core clock when a block's
 first beat leaves (``BLOCKS``, ``FAILED``, ``FLIPS``, ``LAST_STATUS``) or when an input

@@ -495,6 +495,27 @@ flops. The group totals over the block stay within 2% of each other.
 Memory BIST runs a March C- test on all 14 macros in parallel through multiplexers inside the
 SRAM wrappers and reports through ``bist_done`` and ``bist_fail``.
 
+Metal revision field
+====================
+
+Bits 7:0 of ``ID`` are the metal revision, which a change made in metal and vias alone can
+raise without new cells. It reads 0 in revision 2.1 and 1 after ECO 2. Each bit comes from its
+own pair of tie cells in ``fec_revision`` (instance ``u_apb_regs.u_revision``), a
+TIEHIx1 (``g_bit[i].u_high``) and a TIELOx1 (``g_bit[i].u_low``) side by side. The bit's net
+joins the cell that the wrapper's ``REVISION`` parameter selects, and the other cell's output
+is left open. A metal ECO moves the bit's connection to the other cell of its pair, and the
+RTL of that ECO changes ``REVISION`` alone.
+
+The tie cells' outputs are constants, and synthesis passes constants from a kept module into
+the logic that reads them, so the ``ID`` read multiplexer would take the value and the 16 cells
+would go. Moving a wire would then change nothing, and the bit would need new gates. We
+therefore make the wrapper's instance dont_touch in synthesis, which keeps the cells and each
+bit's net as an input of the read logic, and its 16 cells dont_touch in layout from the
+floorplan on, so that repair neither removes, resizes nor shares them. ``make
+check-rev-field`` checks a synthesized or routed netlist: both cells of every pair, the cell
+that drives each bit, each bit's path through combinational cells to its read-data register
+(``response_data``), and the value.
+
 Sizing
 ======
 
