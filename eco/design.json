@@ -11,6 +11,7 @@
   "build/eco2/src/rtl/fec_gated_bank.sv",
   "build/eco2/src/rtl/fec_sram_sp256x128.sv",
   "build/eco2/src/rtl/fec_sram_tp64x64.sv",
+  "build/eco2/src/rtl/fec_revision.sv",
   "build/eco2/src/rtl/fec_apb_regs.sv",
   "build/eco2/src/rtl/fec_bdd_engine.sv",
   "build/eco2/src/rtl/fec_data_store.sv",
