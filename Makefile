@@ -305,3 +305,6 @@ UNIT_TIMEOUT ?= 300
 unit-decode-core:
 	python3 scripts/decode_core_bench.py --out $(UNIT_DIR) --rtl-dir $(UNIT_RTL_DIR) \
 	  --engines $(UNIT_ENGINES) --timeout $(UNIT_TIMEOUT) --simulator '$(UNIT_SIMULATOR)'
+
+# ECO 2 on the base of revision 2.1
+include eco/eco2.mk
