@@ -1,9 +1,18 @@
-ECO 2, LAST_STATUS: a clear without a block event in the same core cycle
-empties the register, and the bank's gates open on a clear.
+ECO 2: a clear without a block event in the same core cycle empties
+LAST_STATUS, the bank's gates open on a clear, and the metal revision is 1.
 
 --- a/rtl/fec_apb_regs.sv
 +++ b/rtl/fec_apb_regs.sv
-@@ -542,11 +542,14 @@
+@@ -114,7 +114,7 @@
+   // Metal revision, the low byte of ID. The wrapper's tie cells stay in the
+   // netlist, so a metal ECO can change the field by moving connections alone.
+   fec_revision #(
+-    .REVISION (8'h00)
++    .REVISION (8'h01)
+   ) u_revision (
+     .revision (revision)
+   );
+@@ -551,11 +551,14 @@
      fec_group_bank #(.WIDTH(1), .PHASE(i + 3), .GROUPS(3)) u_count_saturated (.clk_group(clk_group), .d(count_saturated_update[i]), .q(count_saturated[i]));
    end
  
@@ -19,7 +28,7 @@ empties the register, and the bank's gates open on a clear.
        last_status_next = 32'd0;
      end
    end
-@@ -555,7 +558,7 @@
+@@ -564,7 +567,7 @@
      .clk_group (clk_group),
      .rst_n     (rst_n),
      .scan_en   (scan_en),
@@ -27,19 +36,4 @@ empties the register, and the bank's gates open on a clear.
 +    .enable    (event_block | clear_now),
      .d         (last_status_next),
      .q         (last_status)
-   );
-
-ECO 2, metal revision 1. This part is made against the block with the
-revision wrapper of revision 2.1's base.
-
---- a/rtl/fec_apb_regs.sv
-+++ b/rtl/fec_apb_regs.sv
-@@ -114,7 +114,7 @@
-   // Metal revision, the low byte of ID. The wrapper's tie cells stay in the
-   // netlist, so a metal ECO can change the field by moving connections alone.
-   fec_revision #(
--    .REVISION (8'h00)
-+    .REVISION (8'h01)
-   ) u_revision (
-     .revision (revision)
    );

@@ -124,12 +124,10 @@ figure = "nets_rerouted"
 max = 12
 
 # The ECO bench on the base's rule for LAST_STATUS and revision 0
-# The run name is the bench patch's LAST_STATUS run in eco/design.json, to be
-# filled in once that file exists.
 [[fault]]
 name = "eco2_base_rtl"
 build = "cp rtl/fec_apb_regs.sv build/eco2/src/rtl/fec_apb_regs.sv"
-fails = "bench:run/test=ECO2_BENCH_RUN"
+fails = "bench:run/test=apb,clear_collision"
 
 # The ECO's own comparisons, each on a planted bad input
 [[fault]]
