@@ -60,7 +60,7 @@ $(PNR)/3_pdn.odb: $(call content,3_pdn,flow/pdn.tcl $(FLOW_COMMON)) $(PNR)/2_sca
 $(PNR)/4_stitch.odb: $(call content,4_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)) $(PNR)/3_pdn.odb
 	$(PNR_EXE) -exit flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/4_stitch.log
 
-$(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/4_stitch.odb
+$(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/spare_cells.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON)) $(PNR)/4_stitch.odb
 	$(PNR_EXE) -exit flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 # Clock trees with functional repair, then a repair in each test mode

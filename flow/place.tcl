@@ -8,6 +8,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Global placement
 global_placement -timing_driven -skip_initial_place -density 0.70
 
+# Spare cells over the standard-cell area, legalized with the rest
+source [file dirname [info script]]/spare_cells.tcl
+
 source [file dirname [info script]]/stage.tcl
 
 # Port buffers and electrical repair
@@ -65,9 +68,11 @@ puts [format "leaf clock gates: %d, %d moved to the centre of their flops, the f
 # Legal placement
 detailed_placement
 optimize_mirroring
+record_spares
 check_placement -verbose
 
 global_connect
+report_spares 5_place
 write_db $results_dir/5_place.odb
 write_def $results_dir/5_place.def
 
@@ -86,10 +91,13 @@ report_checks -path_delay max -corner ss -group_path_count 200 -endpoint_path_co
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -digits 1 > $reports_dir/5_place_hold.rpt
 
-# Threshold voltage mix of the standard cells
+# Threshold voltage mix of the standard cells, spare cells apart
 set flavors {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getType] eq "CORE" && [regexp {_75t_(R|L|SL)$} [$master getName] -> flavor]} {
     dict incr flavors $flavor
   }
@@ -109,22 +117,38 @@ global_route -allow_congestion -congestion_report_file $reports_dir/5_place_cong
 # set_max_delay bounds: in functional mode, the first scan input of each
 # chain, reached from its scan_in port alone. Sign-off counts those as
 # bounded, so they are listed apart here, and every other unconstrained
-# endpoint stays in the report that the check reads.
+# endpoint stays in the report that the check reads. The spare flops'
+# clocks are tied off, so they are listed apart from unclocked registers.
 check_setup -verbose > $reports_dir/5_place_check_setup_all.rpt
 set bounded {}
 set unconstrained {}
-set reading 0
+set spare_clocks {}
+set unclocked {}
+set reading ""
 set all_report [open $reports_dir/5_place_check_setup_all.rpt]
 while {[gets $all_report line] >= 0} {
   if {[string match "Warning:*" $line]} {
-    set reading [string match "*unconstrained endpoint*" $line]
+    set reading ""
+    if {[string match "*unconstrained endpoint*" $line]} {
+      set reading unconstrained
+    } elseif {[string match "*unclocked register*" $line]} {
+      set reading unclocked
+    }
     continue
   }
-  if {!$reading} {
+  set pin [string trim $line]
+  if {$reading eq "" || $pin eq ""} {
     continue
   }
-  set endpoint [string trim $line]
-  set sources [get_fanin -to [get_pins $endpoint] -startpoints_only]
+  if {$reading eq "unclocked"} {
+    if {[regexp {^spare_[gd]\d+_dff/CLK$} $pin]} {
+      lappend spare_clocks $pin
+    } else {
+      lappend unclocked $pin
+    }
+    continue
+  }
+  set sources [get_fanin -to [get_pins $pin] -startpoints_only]
   set from_scan_ports [expr {[llength $sources] > 0}]
   foreach source $sources {
     if {![string match "scan_in*" [get_full_name $source]]} {
@@ -132,20 +156,27 @@ while {[gets $all_report line] >= 0} {
     }
   }
   if {$from_scan_ports} {
-    lappend bounded $endpoint
+    lappend bounded $pin
   } else {
-    lappend unconstrained $endpoint
+    lappend unconstrained $pin
   }
 }
 close $all_report
 set setup_report [open $reports_dir/5_place_check_setup.rpt w]
 if {[llength $unconstrained]} {
   puts $setup_report "Warning: There are [llength $unconstrained] unconstrained endpoints."
-  foreach endpoint $unconstrained {
-    puts $setup_report "  $endpoint"
+  foreach pin $unconstrained {
+    puts $setup_report "  $pin"
+  }
+}
+if {[llength $unclocked]} {
+  puts $setup_report "Warning: There are [llength $unclocked] unclocked register/latch pins."
+  foreach pin $unclocked {
+    puts $setup_report "  $pin"
   }
 }
 puts $setup_report "Note: [llength $bounded] endpoints reached only from scan_in ports, bounded by set_max_delay."
+puts $setup_report "Note: [llength $spare_clocks] spare flops with their clock tied off."
 close $setup_report
 set open_supplies 0
 foreach inst [$block getInsts] {

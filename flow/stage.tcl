@@ -1,5 +1,7 @@
 # Procedures shared by the stages after placement
 
+source [file dirname [info script]]/spare_report.tcl
+
 # Mode pins free
 # Under case analysis the buffer trees of the mode pins count as constant,
 # and repair and reports pass them by, though their slew and load are
@@ -132,11 +134,23 @@ proc report_gate_checks {stage} {
   }
 
   # A timer that passes no edge through a gate whose test enable is held
-  # leaves the flops behind it without a clock in shift mode.
-  with_output_to_variable unclocked {check_setup -no_clock -verbose}
-  set unclocked [string trim $unclocked]
-  if {$unclocked eq ""} {
-    set unclocked "registers without a clock: none"
+  # leaves the flops behind it without a clock in shift mode. The spare
+  # flops have their clocks tied off and are counted apart.
+  with_output_to_variable listing {check_setup -no_clock -verbose}
+  set spare_clocks 0
+  set pins {}
+  foreach line [split $listing "\n"] {
+    set pin [string trim $line]
+    if {[regexp {^spare_[gd]\d+_dff/CLK$} $pin]} {
+      incr spare_clocks
+    } elseif {$pin ne "" && ![string match "Warning:*" $pin]} {
+      lappend pins $pin
+    }
+  }
+  set unclocked "registers without a clock: [expr {[llength $pins] ? [llength $pins] : "none"}]"
+  append unclocked " (spare flops with a tied clock: $spare_clocks)"
+  foreach pin $pins {
+    append unclocked "\n  $pin"
   }
   puts "clock gate checks: $unclocked"
   puts $report $unclocked
@@ -172,14 +186,21 @@ proc report_stage {stage} {
   }
   report_gate_checks $stage
 
-  # Cells by kind and threshold voltage
+  # Cells by kind and threshold voltage, spare cells apart
   set flavors {R 0 L 0 SL 0}
   set hold_buffers 0
   set hold_area 0
   set cell_area 0
+  set spares 0
+  set spare_area 0
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + [$master getArea] / double($dbu * $dbu)}]
+      continue
+    }
     if {[$master getType] ne "CORE" || ![regexp {_75t_(R|L|SL)$} [$master getName] -> flavor]} {
       continue
     }
@@ -197,4 +218,5 @@ proc report_stage {stage} {
   }
   puts [format "hold buffers %d, %.1f um2, %.2f%% of cell area" \
     $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+  puts [format "spare cells %d, %.1f um2" $spares $spare_area]
 }
