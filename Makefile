@@ -64,44 +64,44 @@ $(PNR)/5_place.odb: $(call content,5_place,flow/place.tcl flow/spare_cells.tcl f
 	$(PNR_EXE) -exit flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 # Clock trees with functional repair, then a repair in each test mode
-$(PNR)/6_cts.odb: $(call content,6_cts,flow/cts.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/5_place.odb
+$(PNR)/6_cts.odb: $(call content,6_cts,flow/cts.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON)) $(PNR)/5_place.odb
 	$(PNR_EXE) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
 # Lockup latches only on chain crossings that fail shift hold on the tree
-$(PNR)/6_lockup.odb: $(call content,6_lockup,flow/scan_lockup.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
+$(PNR)/6_lockup.odb: $(call content,6_lockup,flow/scan_lockup.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_cts.odb
 	SDC_FILE=constraints/shift.sdc $(PNR_EXE) -exit flow/scan_lockup.tcl 2>&1 | tee $(LOGS)/6_lockup.log
 
-$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_lockup.odb
+$(PNR)/7_1_shift.odb: $(call content,7_1_shift,flow/mode_repair.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/6_lockup.odb
 	MODE_INPUT=$(PNR)/6_lockup.odb MODE_STAGE=7_1_shift SDC_FILE=constraints/shift.sdc \
 	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
 
-$(PNR)/7_2_capture.odb: $(call content,7_2_capture,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/7_1_shift.odb
+$(PNR)/7_2_capture.odb: $(call content,7_2_capture,flow/mode_repair.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/7_1_shift.odb
 	MODE_INPUT=$(PNR)/7_1_shift.odb MODE_STAGE=7_2_capture SDC_FILE=constraints/capture.sdc \
 	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_2_capture.log
 
-$(PNR)/7_3_bist.odb: $(call content,7_3_bist,flow/mode_repair.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/7_2_capture.odb
+$(PNR)/7_3_bist.odb: $(call content,7_3_bist,flow/mode_repair.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/7_2_capture.odb
 	MODE_INPUT=$(PNR)/7_2_capture.odb MODE_STAGE=7_3_bist SDC_FILE=constraints/bist.sdc \
 	  $(PNR_EXE) -exit flow/mode_repair.tcl 2>&1 | tee $(LOGS)/7_3_bist.log
 
 # Routing, fill and the routed netlist
-$(PNR)/8_route.odb: $(call content,8_route,flow/route.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/7_3_bist.odb
+$(PNR)/8_route.odb: $(call content,8_route,flow/route.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON)) $(PNR)/7_3_bist.odb
 	$(PNR_EXE) -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 # Last repairs on the routed block, one pass for each test mode and the
 # functional mode last, whose database is the final one
-$(PNR)/9_1_eco_shift.odb: $(call content,9_1_eco_shift,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/8_route.odb
+$(PNR)/9_1_eco_shift.odb: $(call content,9_1_eco_shift,flow/eco.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/shift.sdc) $(PNR)/8_route.odb
 	ECO_INPUT=$(PNR)/8_route.odb ECO_STAGE=9_1_eco_shift SDC_FILE=constraints/shift.sdc \
 	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_1_eco_shift.log
 
-$(PNR)/9_2_eco_capture.odb: $(call content,9_2_eco_capture,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/9_1_eco_shift.odb
+$(PNR)/9_2_eco_capture.odb: $(call content,9_2_eco_capture,flow/eco.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/capture.sdc) $(PNR)/9_1_eco_shift.odb
 	ECO_INPUT=$(PNR)/9_1_eco_shift.odb ECO_STAGE=9_2_eco_capture SDC_FILE=constraints/capture.sdc \
 	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_2_eco_capture.log
 
-$(PNR)/9_3_eco_bist.odb: $(call content,9_3_eco_bist,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/9_2_eco_capture.odb
+$(PNR)/9_3_eco_bist.odb: $(call content,9_3_eco_bist,flow/eco.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON) constraints/bist.sdc) $(PNR)/9_2_eco_capture.odb
 	ECO_INPUT=$(PNR)/9_2_eco_capture.odb ECO_STAGE=9_3_eco_bist SDC_FILE=constraints/bist.sdc \
 	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_3_eco_bist.log
 
-$(FINAL).odb: $(call content,final,flow/eco.tcl flow/stage.tcl $(FLOW_COMMON)) $(PNR)/9_3_eco_bist.odb
+$(FINAL).odb: $(call content,final,flow/eco.tcl flow/stage.tcl flow/spare_report.tcl $(FLOW_COMMON)) $(PNR)/9_3_eco_bist.odb
 	ECO_INPUT=$(PNR)/9_3_eco_bist.odb ECO_STAGE=$(notdir $(FINAL)) \
 	  $(PNR_EXE) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/$(notdir $(FINAL)).log
 
@@ -110,7 +110,7 @@ MODES := func shift capture bist
 
 timing: $(PNR)/timing.done
 
-$(PNR)/timing.done: $(call content,timing,flow/final_timing.tcl flow/stage.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb
+$(PNR)/timing.done: $(call content,timing,flow/final_timing.tcl flow/stage.tcl flow/spare_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb
 	for mode in $(MODES); do \
 	  SDC_FILE=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_INPUT=$(FINAL).odb \
 	    $(PNR_EXE) -exit flow/final_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \

@@ -186,6 +186,7 @@ detailed_placement
 check_placement -verbose
 
 global_connect
+report_spares 6_cts
 write_db $results_dir/6_cts.odb
 
 estimate_parasitics -placement

@@ -44,6 +44,7 @@ check_placement -verbose
 global_connect
 detailed_route -check_only -output_drc $reports_dir/${stage}_drc_filled.rpt
 
+report_spares $stage
 write_db $results_dir/$stage.odb
 write_def $results_dir/$stage.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $results_dir/$stage.v

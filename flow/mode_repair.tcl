@@ -30,6 +30,7 @@ detailed_placement
 check_placement -verbose
 
 global_connect
+report_spares $stage
 write_db $results_dir/$stage.odb
 
 estimate_parasitics -placement

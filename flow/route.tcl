@@ -67,6 +67,7 @@ check_placement -verbose
 global_connect
 detailed_route -check_only -output_drc $reports_dir/8_route_drc_filled.rpt
 
+report_spares 8_route
 write_db $results_dir/8_route.odb
 write_def $results_dir/8_route.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $results_dir/8_route.v

@@ -159,4 +159,5 @@ detailed_placement
 check_placement -verbose
 
 global_connect
+report_spares 6_lockup
 write_db $results_dir/6_lockup.odb
