@@ -33,6 +33,7 @@ TAP_CLASSES = ("CORE WELLTAP", "ENDCAP")
 # Cells that layout adds, by instance name and kind. A tie cell that drove
 # several pins is split into one tie for each load, named after the load.
 LAYOUT_ORIGINS = [
+    ("spare cell", r"spare_[gd]\d+_\w+", None),
     ("port buffer", r"(input|output)\d+", ("buffer",)),
     ("tie cell for one load", r".+_\d+", ("tie",)),
     ("scan output buffer", r"scan_out_buffer_\d+", ("buffer",)),

@@ -258,19 +258,25 @@ def check_outline(checks, design, masters):
                   f"die {urx - llx:.2f} x {ury - lly:.2f} um, aspect {aspect:.3f} (target 3:2)")
 
 
-def check_utilization(checks, design, masters):
-    llx, lly, urx, ury = core_box(design)
-    area = 0.0
-    for component in design.components.values():
-        master = masters[component["master"]]
-        if master["class"] in ("CORE", "BLOCK"):
-            area += master["size"][0] * master["size"][1]
-    utilization = 100.0 * area / ((urx - llx) * (ury - lly))
+def cell_area(components, masters):
+    return sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in components
+               if masters[c["master"]]["class"] in ("CORE", "BLOCK"))
+
+
+def check_utilization(checks, stitched, placed, masters):
+    llx, lly, urx, ury = core_box(stitched)
+    core = (urx - llx) * (ury - lly)
+    utilization = 100.0 * cell_area(stitched.components.values(), masters) / core
+
+    # Spare cells join at placement and are counted apart from the function
+    spares = [c for name, c in placed.components.items() if name.startswith("spare_")]
+    with_spares = utilization + 100.0 * cell_area(spares, masters) / core
 
     # The outline was sized for 52 +- 1% at RTL freeze and stays fixed since, so a
     # later netlist may fill it less but never more.
-    checks.result("utilization", utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% of the core after scan insertion (outline sized for "
+    checks.result("utilization", with_spares <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                  f"{utilization:.1f}% of the core after scan insertion, {with_spares:.1f}% with "
+                  f"{len(spares)} spare cells (outline sized for "
                   f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f} at RTL freeze, at most "
                   f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f} since)")
 
@@ -597,8 +603,8 @@ def main():
 
     checks = Checks()
     stitched = Def(args.stitched)
-    check_utilization(checks, stitched, masters)
     placed = Def(args.placed)
+    check_utilization(checks, stitched, placed, masters)
     check_outline(checks, placed, masters)
     check_macros(checks, placed, masters)
     check_keepouts(checks, placed, masters, halo)

@@ -21,6 +21,9 @@ BAND_LAYER = "M7"
 # cell counts and areas. Taps count towards utilization only.
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
+# Spare cells for metal-only changes are counted apart from the function
+SPARE_PREFIX = "spare_"
+
 
 class Checks:
     def __init__(self):
@@ -392,7 +395,7 @@ def core_area(design):
 
 
 def standard_cells(design, masters):
-    """Instances that carry function: no fill, decap or tap cells, no macros."""
+    """Instances that carry function: no fill, decap or tap cells, no macros, no spare cells."""
     cells = {}
     for name, component in design.components.items():
         master = masters.get(component["master"])
@@ -400,8 +403,14 @@ def standard_cells(design, masters):
             sys.exit(f"FAIL cells: no LEF view of {component['master']}")
         if master["class"] == "BLOCK" or master["class"].startswith(PHYSICAL_CLASSES):
             continue
+        if name.startswith(SPARE_PREFIX):
+            continue
         cells[name] = component["master"]
     return cells
+
+
+def spare_cells(design):
+    return {name: c["master"] for name, c in design.components.items() if name.startswith(SPARE_PREFIX)}
 
 
 def check_flavours(checks, design, masters):
@@ -414,7 +423,7 @@ def check_flavours(checks, design, masters):
     share = 100.0 * counts["SL"] / total if total else 100.0
     checks.result("SLVT share", total > 0 and share <= SLVT_SHARE_MAX,
                   f"{counts['SL']} of {total} cells are SLVT, {share:.2f}% (at most {SLVT_SHARE_MAX:.0f}%); "
-                  f"RVT {counts['R']}, LVT {counts['L']}")
+                  f"RVT {counts['R']}, LVT {counts['L']}; {len(spare_cells(design))} spare cells apart")
 
 
 def check_hold_buffers(checks, design, masters, prefix):
@@ -431,13 +440,15 @@ def check_hold_buffers(checks, design, masters, prefix):
     share = 100.0 * hold_area / area if area else 100.0
     checks.result("hold buffers", area > 0 and share < HOLD_AREA_SHARE_MAX,
                   f"{hold_count} cells named {prefix}*, {hold_area:.1f} of {area:.1f} um2, "
-                  f"{share:.2f}% of cell area (under {HOLD_AREA_SHARE_MAX:.0f}%)")
+                  f"{share:.2f}% of cell area without spare cells (under {HOLD_AREA_SHARE_MAX:.0f}%)")
 
 
-def utilization(design, masters):
+def utilization(design, masters, spares=True):
     area = 0.0
-    for component in design.components.values():
+    for name, component in design.components.items():
         master = masters[component["master"]]
+        if not spares and name.startswith(SPARE_PREFIX):
+            continue
         if master["class"] == "BLOCK" or master["class"] == "CORE WELLTAP" or \
                 not master["class"].startswith(PHYSICAL_CLASSES):
             area += master["size"][0] * master["size"][1]
@@ -446,13 +457,19 @@ def utilization(design, masters):
 
 def check_utilization(checks, stitched, routed, masters):
     figure = utilization(stitched, masters)
+    spare_area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m in spare_cells(routed).values())
+    with_spares = figure + 100.0 * spare_area / core_area(stitched)
     routed_figure = utilization(routed, masters)
+    routed_function = utilization(routed, masters, spares=False)
 
-    # The outline was sized for 52 +- 1% at RTL freeze and stays fixed since
-    checks.result("utilization", figure <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
-                  f"{figure:.1f}% after scan insertion and the first placement (outline sized for "
+    # The outline was sized for 52 +- 1% at RTL freeze and stays fixed since.
+    # Spare cells join at placement and are counted apart from the function.
+    checks.result("utilization", with_spares <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                  f"{figure:.1f}% after scan insertion and the first placement, {with_spares:.1f}% with "
+                  f"{len(spare_cells(routed))} spare cells of {spare_area:.1f} um2 (outline sized for "
                   f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f} at RTL freeze, at most "
-                  f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f} since), {routed_figure:.1f}% routed")
+                  f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f} since), routed {routed_figure:.1f}% "
+                  f"and {routed_function:.1f}% without spares")
 
 
 class Connectivity:

@@ -14,9 +14,10 @@ LEAF_GATE = re.compile(r".+\.g_gate\[\d+\]\.u_gate\.u_cell")
 ROOT_GATE = re.compile(r"u_clock_root\.g_group\[\d\]\.u_gate\.u_cell")
 CLOCK_BUFFER = re.compile(r"clkbuf_\S+|clkload\d+")
 HOLD_BUFFER = re.compile(r"hold\d+")
+SPARE_CELL = re.compile(r"spare_[gd]\d+_\w+")
 
 KINDS = ("flop", "leaf clock gate", "root clock gate", "latch", "clock buffer", "hold buffer",
-         "other buffer, inverter", "logic")
+         "other buffer, inverter", "logic", "spare cell")
 PHYSICAL = ("DECAP", "FILLER", "TAPCELL")
 
 
@@ -36,6 +37,8 @@ def base_of(master):
 
 def kind_of(name, master):
     base = base_of(master)
+    if SPARE_CELL.fullmatch(name):
+        return "spare cell"
     if base.startswith(("DFF", "SDF")):
         return "flop"
     if base.startswith(("DHL", "DLL")):

@@ -478,6 +478,10 @@ def is_flop(master):
     return re.match(r"(SDF|DFF)", master) is not None
 
 
+def is_spare(name):
+    return re.fullmatch(r"spare_[gd]\d+_\w+", name) is not None
+
+
 def is_macro(master):
     return master.startswith(("fakeram", "fakeregfile"))
 
@@ -732,6 +736,9 @@ def unit_reach(design):
     for name in design.cells:
         if design.kind(name) == "clock network":
             continue
+        if is_spare(name):
+            placed[name] = "(spare cells)"
+            continue
         if units[name]:
             placed[name] = units[name]
             continue
@@ -984,7 +991,8 @@ def main():
     report_clock(design)
     report_units(design, standard)
 
-    names = [name for name in design.cells if is_flop(design.cells[name][0])]
+    # Spare flops have their clocks tied off and are left out of the flop tables
+    names = [name for name in design.cells if is_flop(design.cells[name][0]) and not is_spare(name)]
     hold, held = hold_powers(design, names)
     flops = {name: Flop(design, name, hold) for name in names}
     rows = [[master, sum(1 for flop in flops.values() if flop.master == master), held[master],
