@@ -264,6 +264,11 @@ check-implementation: $(PNR)/timing.done
 	python3 scripts/check_implementation.py --routed $(FINAL).def --stitched $(PNR)/4_stitch.def \
 	  --clock-report $(LOGS)/timing_shift.log
 
+# Spare cells of the final layout: counts, and none joined to the function
+.PHONY: check-spares
+check-spares: $(FINAL).odb
+	python3 scripts/check_spares.py --def $(FINAL).def --netlist $(FINAL).v
+
 # Run-time copies of the SRAM views without the kit's placeholder power groups
 KIT_LIBS := $(BUILD)/kit/fakeram_256x128.lib $(BUILD)/kit/fakeregfile_64x64.lib
 
@@ -287,8 +292,8 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
-signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-handoff check-timing-model \
-	scan-sim four-state four-state-routed unit-decode-core
+signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-spares check-handoff \
+	check-timing-model scan-sim four-state four-state-routed unit-decode-core
 
 # The four-state check on the routed netlist of the final database
 .PHONY: four-state-routed

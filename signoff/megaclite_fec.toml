@@ -125,6 +125,13 @@ says = "FAIL SLVT share"
 needs = ["build/pnr/9_4_eco_func.def", "build/pnr/4_stitch.def", "build/pnr/logs/timing_shift.log"]
 
 [[fault]]
+name = "spare_flop_on_clock"
+build = "python3 tests/faults/spare_on_clock.py build/pnr/9_4_eco_func.def build/pnr/9_4_eco_func.v"
+command = "make -o build/pnr/9_4_eco_func.odb check-spares"
+says = "FAIL clock nets"
+needs = ["build/pnr/9_4_eco_func.def", "build/pnr/9_4_eco_func.v"]
+
+[[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_chain.py build/pnr/9_4_eco_func.v"
 command = "make -o build/pnr/9_4_eco_func.odb scan-sim"
