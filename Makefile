@@ -269,6 +269,13 @@ check-implementation: $(PNR)/timing.done
 check-spares: $(FINAL).odb
 	python3 scripts/check_spares.py --def $(FINAL).def --netlist $(FINAL).v
 
+# The spare count of a stage, seen to fail on a placed database with one spare moved
+.PHONY: check-spare-count-fault
+check-spare-count-fault: $(PNR)/5_place.odb
+	if $(PNR_EXE) -exit tests/faults/spare_moved.tcl > $(LOGS)/spare_moved.log 2>&1; then \
+	  echo "FAIL spare count: a moved spare cell passed"; exit 1; fi
+	grep -h 'changed spare cells' $(LOGS)/spare_moved.log
+
 # Run-time copies of the SRAM views without the kit's placeholder power groups
 KIT_LIBS := $(BUILD)/kit/fakeram_256x128.lib $(BUILD)/kit/fakeregfile_64x64.lib
 
