@@ -1,0 +1,881 @@
+#!/usr/bin/env python3
+"""Hold, trim and splice the wiring of an ECO's changed nets in a routed DEF."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+NET_CLASSES = ("new", "gain", "lose", "both")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+class SpliceError(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Technology and cells
+
+class Library:
+    def __init__(self, lef_files, dbu):
+        self.dbu = dbu
+        self.layers = []
+        self.layer_type = {}
+        self.width = {}
+        self.vias = {}
+        self.macros = {}
+        for path in lef_files:
+            self.read_lef(path)
+
+    def um(self, value):
+        return int(round(float(value) * self.dbu))
+
+    def read_lef(self, path):
+        with open(path) as lef:
+            lines = [line.split("#")[0].split() for line in lef]
+        index = 0
+        while index < len(lines):
+            words = lines[index]
+            index += 1
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                index = self.read_layer(lines, index, words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                index = self.read_via(lines, index, words[1])
+            elif words[0] == "MACRO":
+                index = self.read_macro(lines, index, words[1])
+
+    def read_layer(self, lines, index, name):
+        if name not in self.layer_type:
+            self.layers.append(name)
+        while index < len(lines):
+            words = lines[index]
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["TYPE"]:
+                self.layer_type[name] = words[1]
+            elif words[:1] == ["WIDTH"] and len(words) == 3 and name not in self.width:
+                self.width[name] = self.um(words[1])
+        self.layer_type.setdefault(name, "")
+        return index
+
+    def read_via(self, lines, index, name):
+        shapes = []
+        layer = None
+        while index < len(lines):
+            words = lines[index]
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(self.um(v) for v in words[1:5])))
+        self.vias[name] = shapes
+        return index
+
+    def read_macro(self, lines, index, name):
+        size = (0, 0)
+        pins = {}
+        pin = None
+        layer = None
+        in_port = False
+        while index < len(lines):
+            words = lines[index]
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["SIZE"]:
+                size = (self.um(words[1]), self.um(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+                pins[pin] = []
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+            elif pin and words[:1] == ["PORT"]:
+                in_port = True
+            elif pin and in_port and words[:1] == ["END"]:
+                in_port = False
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"]:
+                pins[pin].append((layer, tuple(self.um(v) for v in words[1:5])))
+            elif pin and words[:1] == ["POLYGON"]:
+                raise SpliceError(f"polygon pin {name}/{pin} is not handled")
+        self.macros[name] = (size, pins)
+        return index
+
+    def metal_layers(self, via):
+        return [layer for layer, _ in self.vias[via] if self.layer_type.get(layer) == "ROUTING"]
+
+
+def transform(rect, location, orient, size):
+    x0, y0, x1, y1 = rect
+    x, y = location
+    width, height = size
+    if orient == "N":
+        box = (x0, y0, x1, y1)
+    elif orient == "S":
+        box = (width - x1, height - y1, width - x0, height - y0)
+    elif orient == "FN":
+        box = (width - x1, y0, width - x0, y1)
+    elif orient == "FS":
+        box = (x0, height - y1, x1, height - y0)
+    else:
+        raise SpliceError(f"orientation {orient} is not handled")
+    return (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+
+
+# DEF text
+
+class Def:
+    """A DEF file as lines, with the NETS section cut into net blocks."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            self.lines = handle.read().split("\n")
+        self.path = path
+        self.dbu = 1000
+        self.nets_start = self.nets_end = None
+        self.special_start = self.special_end = None
+        self.components = (None, None)
+        self.ndr = {}
+        for number, line in enumerate(self.lines):
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                self.dbu = int(line.split()[3])
+            elif line.startswith("COMPONENTS "):
+                self.components = (number, None)
+            elif line.startswith("END COMPONENTS"):
+                self.components = (self.components[0], number)
+            elif line.startswith("SPECIALNETS "):
+                self.special_start = number
+            elif line.startswith("END SPECIALNETS"):
+                self.special_end = number
+            elif line.startswith("NETS "):
+                self.nets_start = number
+            elif line.startswith("END NETS"):
+                self.nets_end = number
+        if self.nets_start is None or self.nets_end is None:
+            raise SpliceError(f"{path}: no NETS section")
+        self.blocks = []
+        self.index = {}
+        block = []
+        for line in self.lines[self.nets_start + 1:self.nets_end]:
+            block.append(line)
+            if line.rstrip().endswith(";"):
+                name = block[0].split()[1]
+                self.index[unescape(name)] = len(self.blocks)
+                self.blocks.append(block)
+                block = []
+        if block:
+            raise SpliceError(f"{path}: unterminated net {block[0]}")
+        count = int(self.lines[self.nets_start].split()[1])
+        if count != len(self.blocks):
+            raise SpliceError(f"{path}: NETS says {count}, found {len(self.blocks)}")
+
+    def block(self, name):
+        if unescape(name) not in self.index:
+            raise SpliceError(f"{self.path}: no net {name}")
+        return self.blocks[self.index[unescape(name)]]
+
+    def placements(self):
+        start, end = self.components
+        places = {}
+        pattern = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+        for line in self.lines[start + 1:end]:
+            match = pattern.match(line)
+            if match:
+                name, master, x, y, orient = match.groups()
+                places[unescape(name)] = (master, (int(x), int(y)), orient)
+        return places
+
+
+def split_block(block):
+    """Header text (name, pins, properties) and wiring statements of a net."""
+    header = []
+    statements = []
+    for number, line in enumerate(block):
+        text = line.lstrip()
+        if text.startswith("+ ROUTED "):
+            statements.append(text[len("+ ROUTED "):])
+        elif text.startswith("NEW "):
+            statements.append(text[len("NEW "):])
+        elif statements:
+            raise SpliceError(f"net {block[0].split()[1]}: wiring line not understood: {text}")
+        else:
+            header.append(line)
+    if statements:
+        last = statements[-1].rstrip()
+        if not last.endswith(";"):
+            raise SpliceError(f"net {block[0].split()[1]}: wiring does not end the net")
+        statements[-1] = last[:-1].rstrip()
+    else:
+        header[-1] = header[-1].rstrip()
+        if not header[-1].endswith(";"):
+            raise SpliceError(f"net {block[0].split()[1]}: header does not end the net")
+        header[-1] = header[-1][:-1].rstrip()
+    if any(re.search(r"\+ (ROUTED|FIXED|COVER)\b", line) for line in header):
+        raise SpliceError(f"net {block[0].split()[1]}: wiring in the header line")
+    return header, statements
+
+
+def header_pins(header):
+    text = " ".join(header)
+    return [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+
+
+def join_block(header, statements):
+    if not statements:
+        return header[:-1] + [header[-1] + " ;"]
+    lines = list(header)
+    for number, statement in enumerate(statements):
+        prefix = "      + ROUTED " if number == 0 else "      NEW "
+        lines.append(prefix + statement)
+    lines[-1] = lines[-1].rstrip() + " ;"
+    return lines
+
+
+# Wiring elements
+
+class Element:
+    """One wire segment, via or patch, with its metal shapes by layer."""
+
+    def __init__(self, kind, layer, shapes, text):
+        self.kind = kind
+        self.layer = layer
+        self.shapes = shapes
+        self.text = text
+
+
+def parse_statement(statement, library, widths):
+    """Elements of one wiring statement, as the DEF reader would draw them."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    layer = tokens[0]
+    position = 1
+    taper = False
+    while position < len(tokens) and tokens[position] in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+        if tokens[position] == "TAPER":
+            taper = True
+            position += 1
+        else:
+            raise SpliceError(f"wiring option not handled: {statement}")
+    width = library.width[layer] if taper else widths.get(layer, library.width[layer])
+    elements = []
+    point = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "(":
+            end = tokens.index(")", position)
+            values = tokens[position + 1:end]
+            position = end + 1
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 else None
+            if point is not None:
+                elements.append(segment(layer, point, (x, y, extension), width, statement))
+            point = (x, y, extension)
+        elif token == "RECT":
+            values = [int(v) for v in tokens[position + 2:position + 6]]
+            position += 7
+            x, y = point[0], point[1]
+            box = (x + values[0], y + values[1], x + values[2], y + values[3])
+            elements.append(Element("patch", layer, [(layer, box)], statement))
+            point = None
+        elif token == "VIRTUAL":
+            raise SpliceError(f"virtual wiring not handled: {statement}")
+        else:
+            if token not in library.vias:
+                raise SpliceError(f"via {token} is not in the LEF files: {statement}")
+            x, y = point[0], point[1]
+            shapes = [(via_layer, (x + a, y + b, x + c, y + d))
+                      for via_layer, (a, b, c, d) in library.vias[token]]
+            elements.append(Element("via", layer, shapes, statement))
+            metals = library.metal_layers(token)
+            layer = metals[1] if metals[0] == layer else metals[0]
+            point = (x, y, None)
+            position += 1
+    return elements
+
+
+def segment(layer, start, end, width, text):
+    half = width // 2
+    (x0, y0, e0), (x1, y1, e1) = start, end
+    e0 = half if e0 is None else e0
+    e1 = half if e1 is None else e1
+    if y0 == y1 and x0 != x1:
+        if x0 > x1:
+            (x0, e0), (x1, e1) = (x1, e1), (x0, e0)
+        box = (x0 - e0, y0 - half, x1 + e1, y0 + half)
+    elif x0 == x1 and y0 != y1:
+        if y0 > y1:
+            (y0, e0), (y1, e1) = (y1, e1), (y0, e0)
+        box = (x0 - half, y0 - e0, x0 + half, y1 + e1)
+    elif x0 == x1 and y0 == y1:
+        box = (x0 - half, y0 - half, x0 + half, y0 + half)
+    else:
+        raise SpliceError(f"diagonal wire not handled: {text}")
+    return Element("segment", layer, [(layer, box)], text)
+
+
+def net_widths(header, def_file):
+    match = re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(header))
+    if not match:
+        return {}
+    return def_file.ndr[match.group(1)]
+
+
+def read_ndr(def_file, library):
+    rules = {}
+    name = None
+    inside = False
+    for line in def_file.lines:
+        if line.startswith("NONDEFAULTRULES"):
+            inside = True
+        elif line.startswith("END NONDEFAULTRULES"):
+            break
+        elif inside:
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = words[1]
+                rules[name] = {}
+            elif words[:2] == ["+", "LAYER"] and "WIDTH" in words:
+                rules[name][words[2]] = int(words[words.index("WIDTH") + 1])
+    def_file.ndr = rules
+
+
+# Connectivity of a net's wiring
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def routing_shapes(element, library):
+    return [(layer, box) for layer, box in element.shapes if library.layer_type.get(layer) == "ROUTING"]
+
+
+def adjacency(elements, library):
+    """Pairs of elements whose metal on a common layer touches or overlaps."""
+    grid = 2000
+    buckets = defaultdict(list)
+    for number, element in enumerate(elements):
+        for layer, box in routing_shapes(element, library):
+            for gx in range(box[0] // grid, box[2] // grid + 1):
+                for gy in range(box[1] // grid, box[3] // grid + 1):
+                    buckets[(layer, gx, gy)].append((number, box))
+    neighbours = [set() for _ in elements]
+    for members in buckets.values():
+        for i, (a, box_a) in enumerate(members):
+            for b, box_b in members[i + 1:]:
+                if a != b and touches(box_a, box_b):
+                    neighbours[a].add(b)
+                    neighbours[b].add(a)
+    return neighbours
+
+
+def pin_shapes(pin, places, library):
+    inst, name = pin
+    if inst == "PIN":
+        raise SpliceError(f"a block pin ({name}) cannot be trimmed from a net")
+    if inst not in places:
+        raise SpliceError(f"instance {inst} is not placed")
+    master, location, orient = places[inst]
+    size, pins = library.macros[master]
+    if name not in pins:
+        raise SpliceError(f"{master} has no pin {name}")
+    return [(layer, transform(box, location, orient, size)) for layer, box in pins[name]]
+
+
+def touching_pin(element, shapes, library):
+    for layer, box in routing_shapes(element, library):
+        for pin_layer, pin_box in shapes:
+            if layer == pin_layer and touches(box, pin_box):
+                return True
+    return False
+
+
+def components(members, neighbours):
+    seen = set()
+    groups = []
+    for start in members:
+        if start in seen:
+            continue
+        group = {start}
+        stack = [start]
+        seen.add(start)
+        while stack:
+            for other in neighbours[stack.pop()]:
+                if other in members and other not in seen:
+                    seen.add(other)
+                    group.add(other)
+                    stack.append(other)
+        groups.append(group)
+    return groups
+
+
+def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
+    """Indices of the elements that lead only to the removed pins.
+
+    Elements are pruned one at a time while they touch no kept pin and their
+    neighbours stay joined without them, which leaves the wiring that joins
+    the kept pins. What is left over and reaches a removed pin is the branch
+    to trim. Elements on frozen layers are never removed."""
+    neighbours = adjacency(elements, library)
+    kept_shapes = [shape for pin in kept_pins for shape in pin_shapes(pin, places, library)]
+    removed_shapes = {pin: pin_shapes(pin, places, library) for pin in removed_pins}
+    anchored = {i for i, element in enumerate(elements) if touching_pin(element, kept_shapes, library)}
+    frozen_elements = {i for i, element in enumerate(elements)
+                       if any(layer in frozen for layer, _ in element.shapes)}
+    alive = set(range(len(elements)))
+    changed = True
+    while changed:
+        changed = False
+        for i in sorted(alive):
+            if i in anchored:
+                continue
+            others = [j for j in neighbours[i] if j in alive]
+            if all(b in neighbours[a] for k, a in enumerate(others) for b in others[k + 1:]):
+                alive.discard(i)
+                changed = True
+    core = alive | frozen_elements
+    rest = set(range(len(elements))) - core
+    removed = set()
+    for group in components(rest, neighbours):
+        if any(touching_pin(elements[i], shapes, library)
+               for i in group for shapes in removed_shapes.values()):
+            removed |= group
+    remaining = [element for i, element in enumerate(elements) if i not in removed]
+    for pin, shapes in removed_shapes.items():
+        if any(touching_pin(element, shapes, library) for element in remaining):
+            raise SpliceError(f"net {name}: wiring still reaches removed pin {'/'.join(pin)}")
+    if kept_pins and remaining:
+        keep_neighbours = adjacency(remaining, library)
+        reached = components(set(range(len(remaining))), keep_neighbours)
+        joined = [group for group in reached
+                  if any(touching_pin(remaining[i], kept_shapes, library) for i in group)]
+        if len(joined) > 1:
+            raise SpliceError(f"net {name}: trimming split the wiring of the kept pins")
+    return removed, removed & frozen_elements
+
+
+# Changed-net list
+
+def read_net_list(path):
+    nets = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or words[1] not in NET_CLASSES:
+                raise SpliceError(f"{path}:{number}: expected '<net> <class> <added> <removed>'")
+            added, removed = ([] if field == "-" else [split_pin(p) for p in field.split(",")]
+                              for field in words[2:4])
+            nets[unescape(words[0])] = (words[1], added, removed)
+    if not nets:
+        raise SpliceError(f"{path}: no changed nets")
+    return nets
+
+
+def split_pin(text):
+    inst, _, pin = text.rpartition("/")
+    if not inst:
+        raise SpliceError(f"pin {text} is not inst/pin")
+    return (unescape(inst), pin)
+
+
+# Steps
+
+def special_lines(name, header, statements, library, widths):
+    """A held net as special wiring with the same metal."""
+    header_text = " ".join(line.strip() for line in header)
+    use = re.search(r"\+ USE (\S+)", header_text)
+    pins = re.findall(r"\( \S+ \S+ \)", header_text)
+    lines = [f"    - {name} " + " ".join(pins) + (f" + USE {use.group(1)}" if use else "")]
+    paths = []
+    rects = []
+    for statement in statements:
+        for element in parse_statement(statement, library, widths):
+            if element.kind == "segment":
+                # Special paths end flush with their points, so the points
+                # are the ends of the regular wire's extended rectangle.
+                layer, (x0, y0, x1, y1) = element.shapes[0]
+                width = min(x1 - x0, y1 - y0)
+                if width % 2 or x1 - x0 == y1 - y0:
+                    rects.append(f"{layer} ( {x0} {y0} ) ( {x1} {y1} )")
+                elif x1 - x0 > y1 - y0:
+                    y = (y0 + y1) // 2
+                    paths.append(f"{layer} {width} ( {x0} {y} ) ( {x1} {y} )")
+                else:
+                    x = (x0 + x1) // 2
+                    paths.append(f"{layer} {width} ( {x} {y0} ) ( {x} {y1} )")
+            elif element.kind == "via":
+                via = element.text.split()[-1]
+                x, y = re.findall(r"\( (-?\d+) (-?\d+)", element.text)[-1]
+                paths.append(f"{element.layer} 0 ( {x} {y} ) {via}")
+            else:
+                layer, (x0, y0, x1, y1) = element.shapes[0]
+                rects.append(f"{layer} ( {x0} {y0} ) ( {x1} {y1} )")
+    for number, path in enumerate(paths):
+        lines.append(("      + ROUTED " if number == 0 else "      NEW ") + path)
+    for rect in rects:
+        lines.append("      + RECT " + rect)
+    lines[-1] += " ;"
+    return lines
+
+
+def prepare(args):
+    patch = Def(args.patch)
+    library = Library(args.lef, patch.dbu)
+    read_ndr(patch, library)
+    nets = read_net_list(args.nets)
+    places = patch.placements()
+    frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
+
+    trimmed_blocks = {}
+    report = []
+    for name, (kind, added, removed) in sorted(nets.items()):
+        header, statements = split_block(patch.block(name))
+        pins = header_pins(header)
+        for pin in added:
+            if pin not in pins:
+                raise SpliceError(f"net {name}: added pin {'/'.join(pin)} is not on the net")
+        for pin in removed:
+            if pin in pins:
+                raise SpliceError(f"net {name}: removed pin {'/'.join(pin)} is still on the net")
+        if kind == "new" and statements:
+            raise SpliceError(f"net {name}: a new net has wiring in the patched DEF")
+        if kind in ("gain", "both") and not added or kind in ("lose", "both") and not removed:
+            raise SpliceError(f"net {name}: class {kind} does not match its pin lists")
+        if removed and statements:
+            widths = net_widths(header, patch)
+            elements = []
+            for statement in statements:
+                parsed = parse_statement(statement, library, widths)
+                if len(parsed) != 1:
+                    raise SpliceError(f"net {name}: statement with {len(parsed)} elements: {statement}")
+                elements += parsed
+            drop, kept_frozen = trim(name, elements, [p for p in pins if p not in added],
+                                     removed, places, library, frozen)
+            statements = [s for i, s in enumerate(statements) if i not in drop]
+            layers = sorted({layer for i in drop for layer, _ in elements[i].shapes})
+            report.append(f"trimmed {name}: {len(drop)} of {len(elements)} elements, layers {' '.join(layers) or '-'}")
+            if kept_frozen:
+                report.append(f"  kept on frozen layers: {len(kept_frozen)} elements")
+            trimmed_blocks[name] = join_block(header, statements)
+
+    # Trimmed patch
+    lines = list(patch.lines)
+    for name, block in trimmed_blocks.items():
+        first = patch.nets_start + 1 + sum(len(b) for b in patch.blocks[:patch.index[name]])
+        lines[first:first + len(patch.block(name))] = block
+        patch.blocks[patch.index[name]] = block
+    with open(args.trimmed, "w") as out:
+        out.write("\n".join(lines))
+
+    # Scratch DEF
+    # Every net but those to route becomes special wiring, which the router
+    # neither moves nor routes. A net that gains pins keeps its old wiring
+    # there too, and the new pins go on a branch net whose other pin is one
+    # segment of that wiring, so that the router joins them to it.
+    special = []
+    regular = []
+    anchors = []
+    route_layers = set(args.route_layers.split(","))
+    for block in patch.blocks:
+        raw_name = block[0].split()[1]
+        name = unescape(raw_name)
+        header, statements = split_block(block)
+        widths = net_widths(header, patch)
+        if name not in nets or nets[name][0] == "lose":
+            special.append(special_lines(raw_name, header, statements, library, widths))
+            continue
+        if not statements:
+            regular.append(join_block(header, []))
+            continue
+        added = nets[name][1]
+        raw_pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(header))
+        old_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) not in added]
+        new_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) in added]
+        elements = [parse_statement(statement, library, widths)[0] for statement in statements]
+        anchor = choose_anchor(name, elements, old_pins, added, places, library, route_layers)
+        number = len(anchors)
+        branch = f"eco2_branch_{number}"
+        pin = f"eco2_anchor_{number}"
+        layer, box = elements[anchor].shapes[0]
+        anchors.append((pin, branch, layer, box))
+        use = re.search(r"\+ USE (\S+)", " ".join(header))
+        held_header = [f"    - {raw_name} " + " ".join(f"( {i} {p} )" for i, p in old_pins)
+                       + (f" + USE {use.group(1)}" if use else "")]
+        special.append(special_lines(raw_name, held_header,
+                                     [s for i, s in enumerate(statements) if i != anchor],
+                                     library, widths))
+        regular.append([f"    - {branch} " + " ".join(f"( {i} {p} )" for i, p in new_pins)
+                        + f" ( PIN {pin} ) + USE SIGNAL ;"])
+        report.append(f"branch of {name}: {len(new_pins)} new pins joined to {layer} "
+                      f"{box[0]} {box[1]} {box[2]} {box[3]}")
+
+    scratch = []
+    for number, line in enumerate(patch.lines[:patch.nets_start]):
+        if number == patch.special_start:
+            count = int(line.split()[1]) + len(special)
+            scratch.append(f"SPECIALNETS {count} ;")
+            for block in special:
+                scratch += block
+        elif line.startswith("PINS "):
+            scratch.append(f"PINS {int(line.split()[1]) + len(anchors)} ;")
+        elif line.startswith("END PINS"):
+            for pin, branch, layer, (x0, y0, x1, y1) in anchors:
+                scratch += [f"    - {pin} + NET {branch} + DIRECTION INOUT + USE SIGNAL",
+                            "      + PORT",
+                            f"        + LAYER {layer} ( 0 0 ) ( {x1 - x0} {y1 - y0} )",
+                            f"        + FIXED ( {x0} {y0} ) N ;"]
+            scratch.append(line)
+        else:
+            scratch.append(line)
+    scratch.append(f"NETS {len(regular)} ;")
+    for block in regular:
+        scratch += block
+    scratch += patch.lines[patch.nets_end:]
+    with open(args.hold, "w") as out:
+        out.write("\n".join(scratch))
+    for line in report:
+        print(line)
+    print(f"held {len(special)} nets as special wiring, {len(regular)} nets to route, "
+          f"{len(anchors)} of them branches of old wiring")
+
+
+def choose_anchor(name, elements, old_pins, added, places, library, route_layers):
+    """The old segment nearest the new pins that no pin of the net touches."""
+    pin_boxes = [shape for inst, pin in old_pins if inst != "PIN"
+                 for shape in pin_shapes((unescape(inst), pin), places, library)]
+    targets = []
+    for pin in added:
+        for _, (x0, y0, x1, y1) in pin_shapes(pin, places, library):
+            targets.append(((x0 + x1) // 2, (y0 + y1) // 2))
+    best = None
+    for number, element in enumerate(elements):
+        if element.kind != "segment" or element.layer not in route_layers:
+            continue
+        layer, box = element.shapes[0]
+        width = min(box[2] - box[0], box[3] - box[1])
+        if max(box[2] - box[0], box[3] - box[1]) < 4 * width:
+            continue
+        if touching_pin(element, pin_boxes, library):
+            continue
+        distance = min(max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+                       for x, y in targets)
+        if best is None or distance < best[0]:
+            best = (distance, number)
+    if best is None:
+        raise SpliceError(f"net {name}: no segment of its wiring on {','.join(sorted(route_layers))} to join")
+    return best[1]
+
+
+def splice(args):
+    trimmed = Def(args.trimmed)
+    routed = Def(args.routed)
+    nets = read_net_list(args.nets)
+    lines = trimmed.lines[:trimmed.nets_start + 1]
+    added_statements = 0
+    branches = 0
+    anchors = {}
+    pins = "\n".join(routed.lines[:routed.nets_start])
+    pattern = (r"- eco2_anchor_\d+ \+ NET (eco2_branch_\d+) .*\n.*\+ PORT\n\s*\+ LAYER (\S+) "
+               r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ (?:FIXED|PLACED) "
+               r"\( (-?\d+) (-?\d+) \) N ;")
+    for branch, layer, *values in re.findall(pattern, pins):
+        a, b, c, d, x, y = (int(v) for v in values)
+        anchors[branch] = (layer, (x + a, y + b, x + c, y + d))
+    for block in trimmed.blocks:
+        name = unescape(block[0].split()[1])
+        if name in nets and nets[name][0] != "lose":
+            header, statements = split_block(block)
+            added = nets[name][1]
+            if statements:
+                source = f"eco2_branch_{branches}"
+                branches += 1
+                expected = sorted(added + [("PIN", source.replace("branch", "anchor"))])
+            else:
+                source = name
+                expected = sorted(header_pins(header))
+            routed_header, new_statements = split_block(routed.block(source))
+            if sorted(header_pins(routed_header)) != expected:
+                raise SpliceError(f"net {name}: the routed net {source} has other pins")
+            if not new_statements:
+                raise SpliceError(f"net {name}: the router left no wiring on {source}")
+            if source != name:
+                new_statements = clip_to_anchor(new_statements, anchors[source])
+            block = join_block(header, statements + new_statements)
+            added_statements += len(new_statements)
+        lines += block
+    lines += trimmed.lines[trimmed.nets_end:]
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines))
+    print(f"spliced {added_statements} routed statements, {branches} of the nets as branches")
+
+
+def clip_to_anchor(statements, anchor):
+    """The routed branch less the metal that lies on its anchor segment.
+
+    The router draws its own wire along the anchor pin, which in the final
+    net is the old segment itself, so that part is dropped and what is left
+    starts at the segment's end."""
+    layer, (x0, y0, x1, y1) = anchor
+    horizontal = x1 - x0 > y1 - y0
+    half = min(x1 - x0, y1 - y0) // 2
+    if horizontal:
+        centre, low, high = (y0 + y1) // 2, x0 + half, x1 - half
+    else:
+        centre, low, high = (x0 + x1) // 2, y0 + half, y1 - half
+    kept = []
+    for statement in statements:
+        words = statement.split()
+        match = re.fullmatch(r"(\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", " ".join(words))
+        if words[0] == layer and "RECT" in words:
+            px, py = int(words[2]), int(words[3])
+            a, b, c, d = (int(v) for v in words[7:11])
+            if x0 <= px + a and px + c <= x1 and y0 <= py + b and py + d <= y1:
+                continue
+        if not match or match.group(1) != layer:
+            kept.append(statement)
+            continue
+        ax, ay = int(match.group(2)), int(match.group(3))
+        bx = ax if match.group(4) == "*" else int(match.group(4))
+        by = ay if match.group(5) == "*" else int(match.group(5))
+        if horizontal and ay == by == centre:
+            start, end = sorted((ax, bx))
+            pieces = [(start, min(end, low)), (max(start, high), end)]
+            kept += [f"{layer} ( {a} {centre} ) ( {b} * ) " for a, b in pieces if b > a]
+        elif not horizontal and ax == bx == centre:
+            start, end = sorted((ay, by))
+            pieces = [(start, min(end, low)), (max(start, high), end)]
+            kept += [f"{layer} ( {centre} {a} ) ( * {b} ) " for a, b in pieces if b > a]
+        else:
+            kept.append(statement)
+    return kept
+
+
+def compare(args):
+    start = Def(args.start)
+    final = Def(args.final)
+    nets = read_net_list(args.nets)
+    library = Library(args.lef, final.dbu)
+    failures = []
+
+    # Everything outside the nets
+    outside_start = start.lines[:start.nets_start] + start.lines[start.nets_end:]
+    outside_final = final.lines[:final.nets_start] + final.lines[final.nets_end:]
+    if args.patch:
+        patch = Def(args.patch)
+        outside_patch = patch.lines[:patch.nets_start] + patch.lines[patch.nets_end:]
+        if outside_patch != outside_final:
+            failures.append("the final DEF differs from the patched DEF outside NETS")
+    elif outside_start != outside_final:
+        failures.append("the final DEF differs from the start DEF outside NETS")
+
+    differing = set()
+    layers = defaultdict(lambda: [0, 0])
+    for name, number in final.index.items():
+        block = final.blocks[number]
+        if name not in start.index:
+            differing.add(name)
+            old = []
+        else:
+            old_block = start.blocks[start.index[name]]
+            if old_block == block:
+                continue
+            if split_block(old_block)[1] != split_block(block)[1]:
+                differing.add(name)
+            elif name not in nets:
+                failures.append(f"net {name}: header differs from the start DEF")
+            old = split_block(old_block)[1]
+        new = split_block(block)[1]
+        for statement in set(new) - set(old):
+            for layer in statement_layers(statement, library):
+                layers[layer][0] += 1
+        for statement in set(old) - set(new):
+            for layer in statement_layers(statement, library):
+                layers[layer][1] += 1
+    for name in start.index:
+        if name not in final.index and split_block(start.blocks[start.index[name]])[1]:
+            differing.add(name)
+    listed = set(nets)
+    for name in sorted(differing - listed):
+        failures.append(f"net {name}: wiring changed but the net is not in the list")
+    for name in sorted(listed - differing):
+        failures.append(f"net {name}: listed but its wiring did not change")
+
+    print(f"nets with changed wiring: {len(differing)}, listed: {len(listed)}")
+    print("layer  statements added  removed")
+    for layer in library.layers:
+        if layer in layers:
+            print(f"{layer:6} {layers[layer][0]:17d} {layers[layer][1]:8d}")
+    frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
+    for layer in sorted(frozen & set(layers), key=library.layers.index):
+        failures.append(f"frozen layer {layer} changed")
+    for failure in failures:
+        print("FAIL " + failure)
+    if failures:
+        return 1
+    print("PASS")
+    return 0
+
+
+def statement_layers(statement, library):
+    tokens = statement.split()
+    names = {tokens[0]}
+    for token in tokens:
+        if token in library.vias:
+            names |= {layer for layer, _ in library.vias[token]}
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+
+    step = steps.add_parser("prepare", help="trim lost branches and hold all other nets as special wiring")
+    step.add_argument("--patch", required=True, help="patched DEF, nets still with their old wiring")
+    step.add_argument("--nets", required=True, help="changed nets: <net> <class> <added> <removed>")
+    step.add_argument("--lef", required=True, nargs="+")
+    step.add_argument("--frozen-layers", default="", help="layers whose shapes are never trimmed")
+    step.add_argument("--route-layers", default="M2,M3,M4", help="layers on which a branch may join old wiring")
+    step.add_argument("--trimmed", required=True, help="output: the patched DEF with lost branches trimmed")
+    step.add_argument("--hold", required=True, help="output: the scratch DEF for the router")
+
+    step = steps.add_parser("splice", help="add the routed wiring of the changed nets")
+    step.add_argument("--trimmed", required=True)
+    step.add_argument("--routed", required=True, help="DEF written by the router's scratch session")
+    step.add_argument("--nets", required=True)
+    step.add_argument("--out", required=True)
+
+    step = steps.add_parser("compare", help="nets and layers whose wiring differs from the start")
+    step.add_argument("--start", required=True)
+    step.add_argument("--final", required=True)
+    step.add_argument("--patch", help="patched DEF, which the final DEF must match outside NETS")
+    step.add_argument("--nets", required=True)
+    step.add_argument("--lef", required=True, nargs="+")
+    step.add_argument("--frozen-layers", default="")
+
+    args = parser.parse_args()
+    try:
+        if args.step == "prepare":
+            prepare(args)
+        elif args.step == "splice":
+            splice(args)
+        else:
+            return compare(args)
+    except SpliceError as error:
+        print(f"ERROR {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
