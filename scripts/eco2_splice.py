@@ -26,6 +26,8 @@ class Library:
         self.layers = []
         self.layer_type = {}
         self.width = {}
+        self.spacing = {}
+        self.corner_spacing = {}
         self.vias = {}
         self.macros = {}
         for path in lef_files:
@@ -53,12 +55,21 @@ class Library:
     def read_layer(self, lines, index, name):
         if name not in self.layer_type:
             self.layers.append(name)
+        corner_property = False
         while index < len(lines):
             words = lines[index]
             index += 1
             if words[:2] == ["END", name]:
                 break
-            if words[:1] == ["TYPE"]:
+            if "LEF58_CORNERSPACING" in words:
+                corner_property = True
+            elif corner_property and "SPACING" in words and name not in self.corner_spacing:
+                self.corner_spacing[name] = self.um(words[words.index("SPACING") + 1])
+            if corner_property and words[-2:] == ['"', ";"]:
+                corner_property = False
+            if words[:1] == ["SPACING"] and len(words) == 3 and name not in self.spacing:
+                self.spacing[name] = self.um(words[1])
+            elif words[:1] == ["TYPE"]:
                 self.layer_type[name] = words[1]
             elif words[:1] == ["WIDTH"] and len(words) == 3 and name not in self.width:
                 self.width[name] = self.um(words[1])
@@ -144,6 +155,7 @@ class Def:
         self.dbu = 1000
         self.nets_start = self.nets_end = None
         self.special_start = self.special_end = None
+        self.blockages = None
         self.components = (None, None)
         self.ndr = {}
         for number, line in enumerate(self.lines):
@@ -153,6 +165,8 @@ class Def:
                 self.components = (number, None)
             elif line.startswith("END COMPONENTS"):
                 self.components = (self.components[0], number)
+            elif line.startswith("BLOCKAGES "):
+                self.blockages = number
             elif line.startswith("SPECIALNETS "):
                 self.special_start = number
             elif line.startswith("END SPECIALNETS"):
@@ -246,11 +260,13 @@ def join_block(header, statements):
 class Element:
     """One wire segment, via or patch, with its metal shapes by layer."""
 
-    def __init__(self, kind, layer, shapes, text):
+    def __init__(self, kind, layer, shapes, text, ends=None):
         self.kind = kind
         self.layer = layer
         self.shapes = shapes
         self.text = text
+        self.ends = ends
+        self.taper = False
 
 
 def parse_statement(statement, library, widths):
@@ -279,6 +295,7 @@ def parse_statement(statement, library, widths):
             extension = int(values[2]) if len(values) > 2 else None
             if point is not None:
                 elements.append(segment(layer, point, (x, y, extension), width, statement))
+                elements[-1].taper = taper
             point = (x, y, extension)
         elif token == "RECT":
             values = [int(v) for v in tokens[position + 2:position + 6]]
@@ -295,7 +312,8 @@ def parse_statement(statement, library, widths):
             x, y = point[0], point[1]
             shapes = [(via_layer, (x + a, y + b, x + c, y + d))
                       for via_layer, (a, b, c, d) in library.vias[token]]
-            elements.append(Element("via", layer, shapes, statement))
+            elements.append(Element("via", layer, shapes, statement, ((x, y, None),)))
+            elements[-1].taper = taper
             metals = library.metal_layers(token)
             layer = metals[1] if metals[0] == layer else metals[0]
             point = (x, y, None)
@@ -304,6 +322,7 @@ def parse_statement(statement, library, widths):
 
 
 def segment(layer, start, end, width, text):
+    ends = (start, end)
     half = width // 2
     (x0, y0, e0), (x1, y1, e1) = start, end
     e0 = half if e0 is None else e0
@@ -320,7 +339,7 @@ def segment(layer, start, end, width, text):
         box = (x0 - half, y0 - half, x0 + half, y0 + half)
     else:
         raise SpliceError(f"diagonal wire not handled: {text}")
-    return Element("segment", layer, [(layer, box)], text)
+    return Element("segment", layer, [(layer, box)], text, ends)
 
 
 def net_widths(header, def_file):
@@ -332,6 +351,7 @@ def net_widths(header, def_file):
 
 def read_ndr(def_file, library):
     rules = {}
+    spacings = {}
     name = None
     inside = False
     for line in def_file.lines:
@@ -346,7 +366,34 @@ def read_ndr(def_file, library):
                 rules[name] = {}
             elif words[:2] == ["+", "LAYER"] and "WIDTH" in words:
                 rules[name][words[2]] = int(words[words.index("WIDTH") + 1])
+                if "SPACING" in words:
+                    spacings.setdefault(name, {})[words[2]] = int(words[words.index("SPACING") + 1])
     def_file.ndr = rules
+    def_file.ndr_spacing = spacings
+
+
+def ndr_keepouts(name, header, statements, def_file, library, layers):
+    """Blockages that keep new wiring at a held net's non-default spacing.
+
+    A held net is special wiring in the scratch session and loses its rule
+    there, so each of its wires on the routing layers is covered by a
+    blockage grown by the rule's extra spacing. TAPER wiring keeps the
+    default rule and gets none."""
+    match = re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(header))
+    if not match:
+        return []
+    spacing = def_file.ndr_spacing.get(match.group(1), {})
+    widths = net_widths(header, def_file)
+    boxes = []
+    for statement in statements:
+        for element in parse_statement(statement, library, widths):
+            if element.taper:
+                continue
+            for layer, box in element.shapes:
+                extra = spacing.get(layer, 0) - library.spacing.get(layer, 0)
+                if layer in layers and extra > 0:
+                    boxes.append((layer, windows_box(box, extra)))
+    return boxes
 
 
 # Connectivity of a net's wiring
@@ -460,7 +507,94 @@ def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
                   if any(touching_pin(remaining[i], kept_shapes, library) for i in group)]
         if len(joined) > 1:
             raise SpliceError(f"net {name}: trimming split the wiring of the kept pins")
-    return removed, removed & frozen_elements
+    return removed, removed & frozen_elements, exposed_ends(elements, removed, neighbours)
+
+
+def axis(element):
+    """0 for a horizontal segment, 1 for a vertical one, None otherwise."""
+    (x0, y0, _), (x1, y1, _) = element.ends
+    if y0 == y1 and x0 != x1:
+        return 0
+    if x0 == x1 and y0 != y1:
+        return 1
+    return None
+
+
+def exposed_ends(elements, removed, neighbours):
+    """Kept segments whose straight continuation was trimmed away.
+
+    Each is (kept element, its end at the cut, trimmed element, direction of
+    the trimmed side along the axis)."""
+    ends = []
+    for i, element in enumerate(elements):
+        if i in removed or element.kind != "segment" or axis(element) is None:
+            continue
+        for j in neighbours[i]:
+            other = elements[j]
+            if j not in removed or other.kind != "segment" or other.layer != element.layer:
+                continue
+            if axis(other) != axis(element):
+                continue
+            for end, (x, y, _) in enumerate(element.ends):
+                far = [p for p in other.ends if (p[0], p[1]) != (x, y)]
+                if len(far) == 1 and any((p[0], p[1]) == (x, y) for p in other.ends):
+                    along = axis(element)
+                    direction = 1 if far[0][along] > (x, y)[along] else -1
+                    ends.append((i, end, j, direction))
+    return ends
+
+
+def clear_end(element, end, trimmed, direction, kept, others, library):
+    """Extension of a kept segment's cut end that keeps its line end clear of
+    the convex corners of other nets' metal on the neighbouring tracks.
+
+    The cut end first stops at the metal still there (the segment's own
+    extension or a via's enclosure). If that leaves a corner of another net
+    within corner spacing, the end is carried past that corner into a
+    parallel run, but never beyond the trimmed wire, so that it only covers
+    ground that the net held before."""
+    layer = element.layer
+    along = axis(element)
+    across = 1 - along
+    x, y, _ = element.ends[end]
+    point = (x, y)
+    box = element.shapes[0][1]
+    low, high = box[across], box[across + 2]
+    reach = 0
+    for other in kept:
+        for shape_layer, shape in other.shapes:
+            if shape_layer != layer or not touches(shape, (x, y, x, y)):
+                continue
+            far = shape[along + 2] if direction > 0 else shape[along]
+            reach = max(reach, (far - point[along]) * direction)
+    trimmed_box = trimmed.shapes[0][1]
+    limit = ((trimmed_box[along + 2] if direction > 0 else trimmed_box[along]) - point[along]) * direction
+    spacing = library.corner_spacing.get(layer)
+    if not spacing:
+        return None
+    start = reach
+    moved = True
+    while moved:
+        moved = False
+        for shape in others:
+            gap = max(shape[across] - high, low - shape[across + 2])
+            if gap < 0 or gap >= spacing:
+                continue
+            ends = sorted(((shape[along] - point[along]) * direction,
+                           (shape[along + 2] - point[along]) * direction))
+            clearance = int((spacing * spacing - gap * gap) ** 0.5) + 1
+            if ends[0] <= reach or ends[0] - reach >= clearance:
+                continue
+            if ends[1] > ends[0] + spacing:
+                reach = ends[0] + spacing
+            else:
+                reach = ends[1] + clearance
+            moved = True
+    if reach == start:
+        return None
+    if reach > limit:
+        raise SpliceError(f"{layer} line end at {x} {y}: no clear end before the trimmed wire ends")
+    return reach
 
 
 # Changed-net list
@@ -529,6 +663,33 @@ def special_lines(name, header, statements, library, widths):
     return lines
 
 
+def windows_box(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def metal_near(def_file, library, windows, skip):
+    """Other nets' metal, by layer, that falls in any of the windows."""
+    found = defaultdict(list)
+    if not windows:
+        return found
+    for block in def_file.blocks:
+        name = unescape(block[0].split()[1])
+        if name in skip:
+            continue
+        header, statements = split_block(block)
+        widths = None
+        for statement in statements:
+            if not statement_layers(statement, library) & windows.keys():
+                continue
+            if widths is None:
+                widths = net_widths(header, def_file)
+            for element in parse_statement(statement, library, widths):
+                for layer, box in element.shapes:
+                    if any(touches(box, window) for window in windows.get(layer, ())):
+                        found[layer].append(box)
+    return found
+
+
 def prepare(args):
     patch = Def(args.patch)
     library = Library(args.lef, patch.dbu)
@@ -538,6 +699,7 @@ def prepare(args):
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
 
     trimmed_blocks = {}
+    trims = {}
     report = []
     for name, (kind, added, removed) in sorted(nets.items()):
         header, statements = split_block(patch.block(name))
@@ -560,14 +722,43 @@ def prepare(args):
                 if len(parsed) != 1:
                     raise SpliceError(f"net {name}: statement with {len(parsed)} elements: {statement}")
                 elements += parsed
-            drop, kept_frozen = trim(name, elements, [p for p in pins if p not in added],
-                                     removed, places, library, frozen)
-            statements = [s for i, s in enumerate(statements) if i not in drop]
+            drop, kept_frozen, exposed = trim(name, elements, [p for p in pins if p not in added],
+                                              removed, places, library, frozen)
             layers = sorted({layer for i in drop for layer, _ in elements[i].shapes})
             report.append(f"trimmed {name}: {len(drop)} of {len(elements)} elements, layers {' '.join(layers) or '-'}")
             if kept_frozen:
                 report.append(f"  kept on frozen layers: {len(kept_frozen)} elements")
-            trimmed_blocks[name] = join_block(header, statements)
+            trims[name] = (header, statements, elements, drop, exposed)
+
+    # Cut line ends
+    # A cut exposes a line end where the old wire ran on past its neighbours'
+    # line ends, and the via enclosure alone can then sit within corner
+    # spacing of one of them. Such an end is carried into a parallel run.
+    windows = defaultdict(list)
+    for name, (header, statements, elements, drop, exposed) in trims.items():
+        for i, end, j, direction in exposed:
+            layer, (x0, y0, x1, y1) = elements[j].shapes[0]
+            windows[layer].append((x0 - 200, y0 - 200, x1 + 200, y1 + 200))
+    others = metal_near(patch, library, windows, set(trims))
+    for name, (header, statements, elements, drop, exposed) in sorted(trims.items()):
+        kept = [element for i, element in enumerate(elements) if i not in drop]
+        statements = list(statements)
+        for i, end, j, direction in exposed:
+            element = elements[i]
+            near = [shape for shape in others[element.layer]
+                    if touches(shape, windows_box(elements[j].shapes[0][1], 200))]
+            reach = clear_end(element, end, elements[j], direction, kept, near, library)
+            if reach is None:
+                continue
+            points = [list(point) for point in element.ends]
+            points[end][2] = reach
+            prefix = element.layer + (" TAPER" if element.taper else "")
+            statements[i] = prefix + "".join(
+                f" ( {x} {y}{'' if e is None else ' ' + str(e)} )" for x, y, e in points) + " "
+            x, y, _ = element.ends[end]
+            report.append(f"  line end of {name} on {element.layer} at {x} {y} extended to {reach}")
+        statements = [s for i, s in enumerate(statements) if i not in drop]
+        trimmed_blocks[name] = join_block(header, statements)
 
     # Trimmed patch
     lines = list(patch.lines)
@@ -586,6 +777,7 @@ def prepare(args):
     special = []
     regular = []
     anchors = []
+    keepouts = []
     route_layers = set(args.route_layers.split(","))
     for block in patch.blocks:
         raw_name = block[0].split()[1]
@@ -594,6 +786,7 @@ def prepare(args):
         widths = net_widths(header, patch)
         if name not in nets or nets[name][0] == "lose":
             special.append(special_lines(raw_name, header, statements, library, widths))
+            keepouts += ndr_keepouts(name, header, statements, patch, library, route_layers)
             continue
         if not statements:
             regular.append(join_block(header, []))
@@ -622,11 +815,22 @@ def prepare(args):
 
     scratch = []
     for number, line in enumerate(patch.lines[:patch.nets_start]):
+        if number == patch.special_start and keepouts and patch.blockages is None:
+            scratch.append(f"BLOCKAGES {len(keepouts)} ;")
+            scratch += [f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;"
+                        for layer, (x0, y0, x1, y1) in keepouts]
+            scratch.append("END BLOCKAGES")
         if number == patch.special_start:
             count = int(line.split()[1]) + len(special)
             scratch.append(f"SPECIALNETS {count} ;")
             for block in special:
                 scratch += block
+        elif line.startswith("BLOCKAGES "):
+            scratch.append(f"BLOCKAGES {int(line.split()[1]) + len(keepouts)} ;")
+        elif line.startswith("END BLOCKAGES"):
+            scratch += [f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;"
+                        for layer, (x0, y0, x1, y1) in keepouts]
+            scratch.append(line)
         elif line.startswith("PINS "):
             scratch.append(f"PINS {int(line.split()[1]) + len(anchors)} ;")
         elif line.startswith("END PINS"):
@@ -647,7 +851,8 @@ def prepare(args):
     for line in report:
         print(line)
     print(f"held {len(special)} nets as special wiring, {len(regular)} nets to route, "
-          f"{len(anchors)} of them branches of old wiring")
+          f"{len(anchors)} of them branches of old wiring, {len(keepouts)} blockages "
+          f"for non-default spacing")
 
 
 def choose_anchor(name, elements, old_pins, added, places, library, route_layers):
@@ -811,11 +1016,49 @@ def compare(args):
     for name in sorted(listed - differing):
         failures.append(f"net {name}: listed but its wiring did not change")
 
+    # New wiring against the spacing rules of held nets
+    read_ndr(final, library)
+    new_shapes = defaultdict(list)
+    for name in sorted(differing & listed):
+        header, statements = split_block(final.blocks[final.index[name]])
+        old = set(split_block(start.blocks[start.index[name]])[1]) if name in start.index else set()
+        for statement in statements:
+            if statement not in old:
+                for element in parse_statement(statement, library, net_widths(header, final)):
+                    new_shapes_add(new_shapes, element, library)
+    closest = {}
+    for name, number in final.index.items():
+        if name in listed:
+            continue
+        header, statements = split_block(final.blocks[number])
+        match = re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(header))
+        if not match:
+            continue
+        rule = final.ndr_spacing.get(match.group(1), {})
+        for statement in statements:
+            for element in parse_statement(statement, library, net_widths(header, final)):
+                if element.taper:
+                    continue
+                for layer, box in element.shapes:
+                    if layer not in rule or layer not in new_shapes:
+                        continue
+                    for other in new_shapes[layer]:
+                        gap = box_gap(box, other)
+                        if layer not in closest or gap < closest[layer][0]:
+                            closest[layer] = (gap, rule[layer], name)
+
     print(f"nets with changed wiring: {len(differing)}, listed: {len(listed)}")
     print("layer  statements added  removed")
     for layer in library.layers:
         if layer in layers:
             print(f"{layer:6} {layers[layer][0]:17d} {layers[layer][1]:8d}")
+    print("layer  closest new wiring to a wire with a spacing rule")
+    for layer in library.layers:
+        if layer in closest:
+            gap, rule, name = closest[layer]
+            print(f"{layer:6} {gap / final.dbu:.3f} um from {name} (rule {rule / final.dbu:.3f} um)")
+            if gap < rule:
+                failures.append(f"new wiring on {layer} is {gap} from {name}, whose rule asks {rule}")
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
     for layer in sorted(frozen & set(layers), key=library.layers.index):
         failures.append(f"frozen layer {layer} changed")
@@ -825,6 +1068,17 @@ def compare(args):
         return 1
     print("PASS")
     return 0
+
+
+def new_shapes_add(shapes, element, library):
+    for layer, box in routing_shapes(element, library):
+        shapes[layer].append(box)
+
+
+def box_gap(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    return int(round((dx * dx + dy * dy) ** 0.5))
 
 
 def statement_layers(statement, library):
