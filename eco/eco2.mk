@@ -80,10 +80,15 @@ ECO2_CHECK_NETS = python3 scripts/eco2_compare.py nets --expected $(ECO2_EXPECTE
 eco2-check-nets: $(ECO2_NETS)
 	$(ECO2_CHECK_NETS)
 
-$(ECO2_PNR)/eco2_2_route.def: $(call content,eco2_2_route,flow/eco2_2_route.tcl scripts/eco2_splice.py) \
+# The changed nets alone are routed in a scratch session that holds every
+# other wire, and their wiring is spliced into the patched DEF. A second
+# session reads the result back, checks it over the whole block and compares
+# it with the start DEF.
+$(ECO2_PNR)/eco2_2_route.def: $(call content,eco2_2_route,flow/eco2_2_route.tcl flow/eco2_2_check.tcl scripts/eco2_splice.py) \
 		$(ECO2_PNR)/eco2_1_patch.def $(ECO2_NETS) $(ECO2_START).def
-	$(ECO2_ENV) ECO2_START=$(ECO2_START).def ECO2_PATCH=$(ECO2_PNR)/eco2_1_patch.def ECO2_NETS=$(ECO2_NETS) \
-	  ECO2_OUTPUT=$@ $(PNR_EXE) -exit flow/eco2_2_route.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_2_route.log
+	ECO2_DIR=$(ECO2_PNR) $(PNR_EXE) -exit flow/eco2_2_route.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_2_route.log
+	ECO2_DIR=$(ECO2_PNR) ECO2_START_DEF=$(ECO2_START).def \
+	  $(PNR_EXE) -exit flow/eco2_2_check.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_2_check.log
 
 $(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).v &: $(call content,eco2_3_final,flow/eco2_3_final.tcl) \
 		$(ECO2_PNR)/eco2_2_route.def
