@@ -376,8 +376,8 @@ foreach net $reset_nets {
 }
 
 # Edit
-# Spare and tie cells are dont_touch, so each of them is freed for its
-# own connection and marked again.
+# Spare and tie cells and the tie nets are dont_touch, so each of them is
+# freed for its own connection and marked again.
 set changes {}
 set created {}
 proc note {net kind iterm} {
@@ -391,10 +391,16 @@ proc move {iterm net} {
   $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     note $old removed $iterm
     $iterm disconnect
+    $old setDoNotTouch $old_kept
   }
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_kept
   note $net added $iterm
   $inst setDoNotTouch $kept
 }
