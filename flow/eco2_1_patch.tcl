@@ -494,8 +494,10 @@ set rows {}
 dict for {name entries} $changes {
   set added 0
   set removed 0
+  set pins {added {} removed {}}
   foreach {kind pin} $entries {
     incr $kind
+    dict lappend pins $kind $pin
   }
   if {[dict exists $created $name]} {
     set class new
@@ -515,13 +517,15 @@ dict for {name entries} $changes {
       error "changed net $name has no role in the edit"
     }
   }
-  lappend rows [list $name $class $added $removed $role]
+  set added_pins [expr {$added ? [join [dict get $pins added] ,] : "-"}]
+  set removed_pins [expr {$removed ? [join [dict get $pins removed] ,] : "-"}]
+  lappend rows [list $name $class $added $removed $role $added_pins $removed_pins]
 }
 set rows [lsort -index 0 $rows]
 
 set handle [open $results_dir/eco2_nets.txt w]
 foreach row $rows {
-  puts $handle [join [lrange $row 0 3] " "]
+  puts $handle [join [list {*}[lrange $row 0 1] {*}[lrange $row 5 6]] " "]
 }
 close $handle
 

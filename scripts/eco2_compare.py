@@ -34,12 +34,16 @@ def read_rows(path, fields):
     return rows
 
 
+def pin_count(field):
+    return 0 if field == "-" else len(field.split(","))
+
+
 def read_nets(path):
     nets = {}
     for name, kind, added, removed in read_rows(path, 4):
         if kind not in CLASSES:
             fail(f"{path}: class {kind} of {name}")
-        nets[plain(name)] = (kind, int(added), int(removed))
+        nets[plain(name)] = (kind, pin_count(added), pin_count(removed))
     return nets
 
 

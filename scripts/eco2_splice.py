@@ -698,6 +698,7 @@ def prepare(args):
     places = patch.placements()
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
 
+    route_layers = set(args.route_layers.split(","))
     trimmed_blocks = {}
     trims = {}
     report = []
@@ -724,6 +725,20 @@ def prepare(args):
                 elements += parsed
             drop, kept_frozen, exposed = trim(name, elements, [p for p in pins if p not in added],
                                               removed, places, library, frozen)
+            # A net that keeps no segment to join a new pin to, such as a
+            # buffer's output that loses all its old loads, is routed whole.
+            if kind in ("gain", "both"):
+                kept = [element for i, element in enumerate(elements) if i not in drop]
+                raw_pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(header))
+                old_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) not in added]
+                try:
+                    choose_anchor(name, kept, old_pins, added, places, library, route_layers)
+                except SpliceError:
+                    if kept_frozen:
+                        raise
+                    report.append(f"routed whole {name}: no segment to join is left after the trim")
+                    drop = set(range(len(elements)))
+                    exposed = []
             layers = sorted({layer for i in drop for layer, _ in elements[i].shapes})
             report.append(f"trimmed {name}: {len(drop)} of {len(elements)} elements, layers {' '.join(layers) or '-'}")
             if kept_frozen:
