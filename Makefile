@@ -310,8 +310,15 @@ signoff-func: views
 signoff-shift: views
 	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
+# Revision 2.1's base first, then ECO 2 on its routed database
 signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-spares check-handoff \
-	check-timing-model scan-sim four-state four-state-routed unit-decode-core
+	check-timing-model scan-sim four-state four-state-routed unit-decode-core check-rev-field-routed \
+	signoff-eco2-func signoff-eco2-shift eco2-checks
+
+# The revision field on the synthesized and the routed netlist
+.PHONY: check-rev-field-routed
+check-rev-field-routed: $(FINAL).odb
+	$(MAKE) --no-print-directory check-rev-field REV_FIELD_ROUTED=1
 
 # The four-state check on the routed netlist of the final database
 .PHONY: four-state-routed
