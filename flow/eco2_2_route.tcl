@@ -20,7 +20,8 @@ lappend lef_files $lef_dir/fakeram_256x128.lef $lef_dir/fakeregfile_64x64.lef
 # above its top layer.
 exec python3 $splice prepare --patch $eco_dir/eco2_1_patch.def --nets $eco_dir/eco2_nets.txt \
   --lef {*}$lef_files --frozen-layers M5,V4,M6,V5,M7,V6,M8,V7,M9,V8 \
-  --trimmed $eco_dir/eco2_2_trim.def --hold $eco_dir/eco2_2_hold.def >@ stdout 2>@ stderr
+  --trimmed $eco_dir/eco2_2_trim.def --hold $eco_dir/eco2_2_hold.def \
+  --plan $eco_dir/eco2_2_plan.txt >@ stdout 2>@ stderr
 
 # Scratch session
 # The odb database of the patch is not read, since opening it here crashed.
@@ -42,4 +43,4 @@ write_def $eco_dir/eco2_2_scratch.def
 
 # Splice
 exec python3 $splice splice --trimmed $eco_dir/eco2_2_trim.def --routed $eco_dir/eco2_2_scratch.def \
-  --nets $eco_dir/eco2_nets.txt --out $eco_dir/eco2_2_route.def >@ stdout 2>@ stderr
+  --plan $eco_dir/eco2_2_plan.txt --nets $eco_dir/eco2_nets.txt --out $eco_dir/eco2_2_route.def >@ stdout 2>@ stderr

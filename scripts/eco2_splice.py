@@ -302,7 +302,7 @@ def parse_statement(statement, library, widths):
             position += 7
             x, y = point[0], point[1]
             box = (x + values[0], y + values[1], x + values[2], y + values[3])
-            elements.append(Element("patch", layer, [(layer, box)], statement))
+            elements.append(Element("patch", layer, [(layer, box)], statement, ((x, y, None),)))
             point = None
         elif token == "VIRTUAL":
             raise SpliceError(f"virtual wiring not handled: {statement}")
@@ -315,6 +315,7 @@ def parse_statement(statement, library, widths):
             elements.append(Element("via", layer, shapes, statement, ((x, y, None),)))
             elements[-1].taper = taper
             metals = library.metal_layers(token)
+            elements[-1].via_layers = metals
             layer = metals[1] if metals[0] == layer else metals[0]
             point = (x, y, None)
             position += 1
@@ -406,22 +407,39 @@ def routing_shapes(element, library):
     return [(layer, box) for layer, box in element.shapes if library.layer_type.get(layer) == "ROUTING"]
 
 
+def wire_points(element):
+    """Points at which other wiring can join an element, by layer."""
+    if element.kind == "via":
+        x, y, _ = element.ends[0]
+        return [(layer, x, y) for layer in element.via_layers]
+    return [(element.layer, x, y) for x, y, _ in element.ends]
+
+
+def on_element(point, element):
+    layer, x, y = point
+    if element.kind != "segment":
+        return point in wire_points(element)
+    if layer != element.layer:
+        return False
+    (x0, y0, _), (x1, y1, _) = element.ends
+    return min(x0, x1) <= x <= max(x0, x1) and min(y0, y1) <= y <= max(y0, y1)
+
+
 def adjacency(elements, library):
-    """Pairs of elements whose metal on a common layer touches or overlaps."""
-    grid = 2000
-    buckets = defaultdict(list)
-    for number, element in enumerate(elements):
-        for layer, box in routing_shapes(element, library):
-            for gx in range(box[0] // grid, box[2] // grid + 1):
-                for gy in range(box[1] // grid, box[3] // grid + 1):
-                    buckets[(layer, gx, gy)].append((number, box))
+    """Pairs of elements that meet at a point of the wiring.
+
+    Metal that only overlaps is not joined, because the router's
+    connectivity follows the wire's points: two segments that met on a
+    trimmed via or stub are open once it is gone, though their metal still
+    touches."""
+    points = [wire_points(element) for element in elements]
     neighbours = [set() for _ in elements]
-    for members in buckets.values():
-        for i, (a, box_a) in enumerate(members):
-            for b, box_b in members[i + 1:]:
-                if a != b and touches(box_a, box_b):
-                    neighbours[a].add(b)
-                    neighbours[b].add(a)
+    for a, element in enumerate(elements):
+        for b, other in enumerate(elements):
+            if a < b and (any(on_element(p, other) for p in points[a])
+                          or any(on_element(p, element) for p in points[b])):
+                neighbours[a].add(b)
+                neighbours[b].add(a)
     return neighbours
 
 
@@ -466,48 +484,95 @@ def components(members, neighbours):
 
 
 def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
-    """Indices of the elements that lead only to the removed pins.
+    """Elements to drop so that the wiring joins only the kept pins.
 
-    Elements are pruned one at a time while they touch no kept pin and their
-    neighbours stay joined without them, which leaves the wiring that joins
-    the kept pins. What is left over and reaches a removed pin is the branch
-    to trim. Elements on frozen layers are never removed."""
+    Wiring that joins nothing is cut back, with the pins as the only fixed
+    ends, once with the old pins and once with the kept ones. An
+    element that stood with the old pins and falls with the kept ones led
+    only to removed pins, and goes with whatever hangs on it. Old decoration
+    that still touches the kept tree stays. Kept pins that the remaining
+    wiring no longer joins are returned as pieces, each a set of elements
+    and its pins."""
     neighbours = adjacency(elements, library)
-    kept_shapes = [shape for pin in kept_pins for shape in pin_shapes(pin, places, library)]
+    kept_shapes = {pin: pin_shapes(pin, places, library) for pin in kept_pins}
     removed_shapes = {pin: pin_shapes(pin, places, library) for pin in removed_pins}
-    anchored = {i for i, element in enumerate(elements) if touching_pin(element, kept_shapes, library)}
+    touched = [{pin for pin, shapes in list(kept_shapes.items()) + list(removed_shapes.items())
+                if touching_pin(element, shapes, library)} for element in elements]
+    old_tree = prune(neighbours, touched, set(kept_shapes) | set(removed_shapes))
+    on_removed = {i for i, pins in enumerate(touched) if pins - set(kept_shapes)}
+    new_tree = prune(neighbours, touched, set(kept_shapes), on_removed)
     frozen_elements = {i for i, element in enumerate(elements)
                        if any(layer in frozen for layer, _ in element.shapes)}
-    alive = set(range(len(elements)))
+    rest = set(range(len(elements))) - new_tree
+    removed = set()
+    for group in components(rest, neighbours):
+        leans_on_tree = any(neighbours[i] & new_tree for i in group)
+        lost_pin = any(touched[i] - set(kept_shapes) for i in group)
+        if group & old_tree or lost_pin or not leans_on_tree:
+            removed |= group
+    kept_frozen = removed & frozen_elements
+    removed -= frozen_elements
+    remaining = set(range(len(elements))) - removed
+    for pin, shapes in removed_shapes.items():
+        if any(touching_pin(elements[i], shapes, library) for i in remaining - frozen_elements):
+            raise SpliceError(f"net {name}: wiring still reaches removed pin {'/'.join(pin)}")
+
+    # Pieces of the kept tree, with the pins each one joins
+    pieces = []
+    loose = set(kept_shapes)
+    for group in components(remaining, neighbours):
+        pins = {pin for i in group for pin in touched[i] if pin in kept_shapes}
+        loose -= pins
+        pieces.append((group, pins))
+    pieces += [(set(), {pin}) for pin in sorted(loose)]
+    return removed, kept_frozen, exposed_ends(elements, removed, neighbours), pieces
+
+
+def prune(neighbours, touched, pins, first=()):
+    """Elements left once every element that joins nothing is dropped.
+
+    An element goes when the elements and pins that it touches stay joined
+    without it, which takes off dead ends and redundant metal alike. The
+    pins are never dropped, and the elements in first are tried first."""
+    alive = set(range(len(neighbours)))
+    on_pin = defaultdict(set)
+    for i, names in enumerate(touched):
+        for pin in names & pins:
+            on_pin[pin].add(i)
+    order = sorted(alive, key=lambda i: (i not in first, i))
     changed = True
     while changed:
         changed = False
-        for i in sorted(alive):
-            if i in anchored:
+        for i in order:
+            if i not in alive:
                 continue
-            others = [j for j in neighbours[i] if j in alive]
-            if all(b in neighbours[a] for k, a in enumerate(others) for b in others[k + 1:]):
-                alive.discard(i)
+            ends = [("element", j) for j in neighbours[i] & alive]
+            ends += [("pin", pin) for pin in touched[i] & pins]
+            alive.discard(i)
+            if stays_joined(ends, alive, neighbours, touched, pins, on_pin):
                 changed = True
-    core = alive | frozen_elements
-    rest = set(range(len(elements))) - core
-    removed = set()
-    for group in components(rest, neighbours):
-        if any(touching_pin(elements[i], shapes, library)
-               for i in group for shapes in removed_shapes.values()):
-            removed |= group
-    remaining = [element for i, element in enumerate(elements) if i not in removed]
-    for pin, shapes in removed_shapes.items():
-        if any(touching_pin(element, shapes, library) for element in remaining):
-            raise SpliceError(f"net {name}: wiring still reaches removed pin {'/'.join(pin)}")
-    if kept_pins and remaining:
-        keep_neighbours = adjacency(remaining, library)
-        reached = components(set(range(len(remaining))), keep_neighbours)
-        joined = [group for group in reached
-                  if any(touching_pin(remaining[i], kept_shapes, library) for i in group)]
-        if len(joined) > 1:
-            raise SpliceError(f"net {name}: trimming split the wiring of the kept pins")
-    return removed, removed & frozen_elements, exposed_ends(elements, removed, neighbours)
+            else:
+                alive.add(i)
+    return alive
+
+
+def stays_joined(ends, alive, neighbours, touched, pins, on_pin):
+    if len(ends) < 2:
+        return True
+    seen = {ends[0]}
+    stack = [ends[0]]
+    while stack:
+        kind, item = stack.pop()
+        if kind == "pin":
+            reach = [("element", j) for j in on_pin[item] & alive]
+        else:
+            reach = [("element", j) for j in neighbours[item] & alive]
+            reach += [("pin", pin) for pin in touched[item] & pins]
+        for node in reach:
+            if node not in seen:
+                seen.add(node)
+                stack.append(node)
+    return all(node in seen for node in ends)
 
 
 def axis(element):
@@ -701,8 +766,11 @@ def prepare(args):
     route_layers = set(args.route_layers.split(","))
     trimmed_blocks = {}
     trims = {}
+    route = {}
     report = []
     for name, (kind, added, removed) in sorted(nets.items()):
+        if kind != "lose":
+            route[name] = list(added)
         header, statements = split_block(patch.block(name))
         pins = header_pins(header)
         for pin in added:
@@ -723,22 +791,44 @@ def prepare(args):
                 if len(parsed) != 1:
                     raise SpliceError(f"net {name}: statement with {len(parsed)} elements: {statement}")
                 elements += parsed
-            drop, kept_frozen, exposed = trim(name, elements, [p for p in pins if p not in added],
-                                              removed, places, library, frozen)
-            # A net that keeps no segment to join a new pin to, such as a
+            drop, kept_frozen, exposed, pieces = trim(name, elements, [p for p in pins if p not in added],
+                                                      removed, places, library, frozen)
+            frozen_elements = {i for i, element in enumerate(elements)
+                               if any(layer in frozen for layer, _ in element.shapes)}
+
+            # Pieces cut off the kept tree
+            # A tie net that runs from input to input loses the link through
+            # a used spare's pin. The largest piece keeps its wiring, and the
+            # pins of the others are routed again as a branch joined to it.
+            joins = list(added)
+            pinned = [number for number, (_, piece_pins) in enumerate(pieces) if piece_pins]
+            main = max(pinned, key=lambda number: (len(pieces[number][0]), number)) if pinned else None
+            for number, (group, piece_pins) in enumerate(pieces):
+                if number == main:
+                    continue
+                if group & frozen_elements:
+                    raise SpliceError(f"net {name}: a piece cut off its kept wiring holds frozen layers")
+                drop |= group
+                joins += sorted(piece_pins)
+            if len(joins) > len(added):
+                report.append(f"rejoined {name}: {len(joins) - len(added)} pins cut off the kept wiring")
+
+            # A net that keeps no segment to join a pin to, such as a
             # buffer's output that loses all its old loads, is routed whole.
-            if kind in ("gain", "both"):
+            if joins:
                 kept = [element for i, element in enumerate(elements) if i not in drop]
                 raw_pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(header))
-                old_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) not in added]
+                old_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) not in joins]
                 try:
-                    choose_anchor(name, kept, old_pins, added, places, library, route_layers)
+                    choose_anchor(name, kept, old_pins, joins, places, library, route_layers)
                 except SpliceError:
-                    if kept_frozen:
+                    if kept_frozen or frozen_elements - drop:
                         raise
                     report.append(f"routed whole {name}: no segment to join is left after the trim")
                     drop = set(range(len(elements)))
                     exposed = []
+                route[name] = joins
+            exposed = [end for end in exposed if end[0] not in drop]
             layers = sorted({layer for i in drop for layer, _ in elements[i].shapes})
             report.append(f"trimmed {name}: {len(drop)} of {len(elements)} elements, layers {' '.join(layers) or '-'}")
             if kept_frozen:
@@ -791,6 +881,7 @@ def prepare(args):
     # segment of that wiring, so that the router joins them to it.
     special = []
     regular = []
+    plan = []
     anchors = []
     keepouts = []
     route_layers = set(args.route_layers.split(","))
@@ -799,14 +890,15 @@ def prepare(args):
         name = unescape(raw_name)
         header, statements = split_block(block)
         widths = net_widths(header, patch)
-        if name not in nets or nets[name][0] == "lose":
+        if name not in route:
             special.append(special_lines(raw_name, header, statements, library, widths))
             keepouts += ndr_keepouts(name, header, statements, patch, library, route_layers)
             continue
         if not statements:
             regular.append(join_block(header, []))
+            plan.append(f"{name} whole")
             continue
-        added = nets[name][1]
+        added = route[name]
         raw_pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(header))
         old_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) not in added]
         new_pins = [p for p in raw_pins if (unescape(p[0]), p[1]) in added]
@@ -825,7 +917,8 @@ def prepare(args):
                                      library, widths))
         regular.append([f"    - {branch} " + " ".join(f"( {i} {p} )" for i, p in new_pins)
                         + f" ( PIN {pin} ) + USE SIGNAL ;"])
-        report.append(f"branch of {name}: {len(new_pins)} new pins joined to {layer} "
+        plan.append(f"{name} branch {branch}")
+        report.append(f"branch of {name}: {len(new_pins)} pins joined to {layer} "
                       f"{box[0]} {box[1]} {box[2]} {box[3]}")
 
     scratch = []
@@ -863,6 +956,8 @@ def prepare(args):
     scratch += patch.lines[patch.nets_end:]
     with open(args.hold, "w") as out:
         out.write("\n".join(scratch))
+    with open(args.plan, "w") as out:
+        out.write("".join(line + "\n" for line in plan))
     for line in report:
         print(line)
     print(f"held {len(special)} nets as special wiring, {len(regular)} nets to route, "
@@ -912,18 +1007,24 @@ def splice(args):
     for branch, layer, *values in re.findall(pattern, pins):
         a, b, c, d, x, y = (int(v) for v in values)
         anchors[branch] = (layer, (x + a, y + b, x + c, y + d))
+    plan = read_plan(args.plan, nets)
     for block in trimmed.blocks:
         name = unescape(block[0].split()[1])
-        if name in nets and nets[name][0] != "lose":
+        if name in plan:
             header, statements = split_block(block)
-            added = nets[name][1]
-            if statements:
-                source = f"eco2_branch_{branches}"
-                branches += 1
-                expected = sorted(added + [("PIN", source.replace("branch", "anchor"))])
-            else:
-                source = name
+            source = plan[name]
+            if source == name:
+                if statements:
+                    raise SpliceError(f"net {name}: routed whole but the trimmed DEF holds wiring")
                 expected = sorted(header_pins(header))
+            else:
+                branches += 1
+                routed_pins = header_pins(split_block(routed.block(source))[0])
+                expected = sorted([pin for pin in routed_pins if pin[0] != "PIN"]
+                                  + [("PIN", source.replace("branch", "anchor"))])
+                held = set(header_pins(header))
+                if not statements or any(pin not in held for pin in expected if pin[0] != "PIN"):
+                    raise SpliceError(f"net {name}: branch {source} holds pins of another net")
             routed_header, new_statements = split_block(routed.block(source))
             if sorted(header_pins(routed_header)) != expected:
                 raise SpliceError(f"net {name}: the routed net {source} has other pins")
@@ -938,6 +1039,27 @@ def splice(args):
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
     print(f"spliced {added_statements} routed statements, {branches} of the nets as branches")
+
+
+def read_plan(path, nets):
+    """Routed source of each net: itself when routed whole, else its branch."""
+    plan = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) == 2 and words[1] == "whole":
+                plan[words[0]] = words[0]
+            elif len(words) == 3 and words[1] == "branch":
+                plan[words[0]] = words[2]
+            else:
+                raise SpliceError(f"{path}:{number}: expected '<net> whole' or '<net> branch <name>'")
+    for name, (kind, _, _) in nets.items():
+        if kind != "lose" and name not in plan:
+            raise SpliceError(f"net {name}: class {kind} but not routed")
+    for name in plan:
+        if name not in nets:
+            raise SpliceError(f"{path}: {name} is not a changed net")
+    return plan
 
 
 def clip_to_anchor(statements, anchor):
@@ -1117,10 +1239,12 @@ def main():
     step.add_argument("--route-layers", default="M2,M3,M4", help="layers on which a branch may join old wiring")
     step.add_argument("--trimmed", required=True, help="output: the patched DEF with lost branches trimmed")
     step.add_argument("--hold", required=True, help="output: the scratch DEF for the router")
+    step.add_argument("--plan", required=True, help="output: the nets to route, each whole or as a branch")
 
     step = steps.add_parser("splice", help="add the routed wiring of the changed nets")
     step.add_argument("--trimmed", required=True)
     step.add_argument("--routed", required=True, help="DEF written by the router's scratch session")
+    step.add_argument("--plan", required=True, help="the nets to route, as prepare wrote them")
     step.add_argument("--nets", required=True)
     step.add_argument("--out", required=True)
 
