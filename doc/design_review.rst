@@ -7,7 +7,8 @@ through it step by step and recomputing its budgets. Only faults that could be s
 failing case were kept. The plan was then fixed, and the fixes are in the specification. A
 second reading of the fixed plan, aimed at mode changes, irregular input and the power grid,
 found cases 7 to 10. The review of revision 2.0 (gated register banks) found cases 11 to
-14. A case *breaks function* (wrong output or lost data in some mode),
+14, and the review of revision 2.1 (spare cells, the metal revision field and a metal-only
+ECO) found cases 15 to 18. A case *breaks function* (wrong output or lost data in some mode),
 *blocks sign-off*, *costs margin* or *misses the target* (a goal of the revision). A later change of the architecture is reviewed the same
 way and adds its cases here.
 
@@ -160,6 +161,67 @@ way and adds its cases here.
        chosen with them, so the counts are checked on the synthesized netlist before layout.
      - ``make check-synth-groups`` (run by the floorplan stage), the floorplan and scan check
        on the placed and routed layouts
+   * - 15
+     - Revision 2.1: the ECO route changes wires outside the patch. ECO 1's route stage dropped
+       the touched nets' wires and ran a detailed route of the whole block up to M7, which
+       rerouted 241 nets for 199 with changed pins and can move the clock trunks on M4 to M7
+       beside the APB block. A moved neighbour's M7 segment or via fails the frozen layer
+       check, a moved trunk shifts a group's arrival against +11.9 ps of hold, and lowering the
+       top layer on the routed database stops at the old route guides.
+     - blocks sign-off
+     - The changed nets alone are routed, in a scratch session opened from the base DEF in
+       which every other net, the clock nets included, is held as special wiring and the
+       signal layers are M2 to M4. A net that only gains or loses a pin keeps its wires, and
+       the routed nets are spliced into the base DEF (``flow/eco2_2_route.tcl``,
+       ``scripts/eco2_splice.py``). The sign-off configuration lists the layers that must not
+       change and bounds ``nets_rerouted`` by the patch's net list before the run.
+     - The frozen check of ``megaclite_fec_eco2`` (M7 to M9 and their vias unchanged, base
+       layers, clock tree). The route stage's compare (changed nets equal the patch's list,
+       nothing above M4 changed). ``make eco2-compare``, with the same list on the final DEF
+       and hold at FF on unchanged paths within 1 ps of the base's in every mode, seen to fail
+       by the planted faults ``eco2_wiring_net_unlisted`` and ``eco2_hold_moved``.
+   * - 16
+     - Revision 2.1: spare flops marked dont_touch stop the clock tree build. Marking every
+       spare dont_touch, so that the tree builder leaves them, would leave the base without a
+       clock tree, since the builder stops at a dont_touch flop.
+     - blocks sign-off
+     - Only the spare logic and tie cells and their tie nets are dont_touch. The spare flops
+       take a FIRM placement once legalized, and their tied clocks keep them off the tree.
+       Spares are counted by kind and place after every stage.
+     - The clock tree stage's log of revision 2.1's base. The spare count report of every
+       stage through the final database, which fails on a missing, changed, moved or
+       reconnected spare (seen to fail by ``make check-spare-count-fault``), and ``make
+       check-spares`` on the final layout, seen to fail by the planted fault
+       ``spare_flop_on_clock``.
+   * - 17
+     - Revision 2.1: the revision field can be folded away. Synthesis passes a kept module's
+       constant outputs into the logic that reads them, so the ``ID`` read data takes the
+       constant and the tie cells go. The base still reads 0x4D46_0100 and passes equivalence
+       and the bench, but ECO 2's tie move then changes nothing and bit 0 needs new gates.
+     - misses the target
+     - The wrapper's instance is dont_touch in synthesis and its 16 cells are dont_touch in
+       layout from the floorplan on.
+     - ``make check-rev-field`` on the synthesized and routed netlists (both cells of each
+       pair, and each bit's net in the fan-in of the ``ID`` read data), seen to fail by the
+       planted fault ``synthesis_rev_field_folded``, and ECO 2's equivalence check.
+   * - 18
+     - Revision 2.1: a patch found by copying the changed registers' fan-in cones, as in ECO 1,
+       does not fit the spare mix. Each of the 32 ``LAST_STATUS`` flops ends in its own
+       reset-term gate, so the patch takes about 45 spare gates, 32 of one kind, mostly from
+       clusters 20 to 40 um away, with about 90 new nets.
+     - costs margin
+     - An explicit netlist edit on the routed database (``flow/eco2_1_patch.tcl``): the 32
+       reset-term pins move to a spare AO21 through two spare buffers, a spare OR2 opens the
+       bank's gate enables on a clear, and bit 0 of the revision field moves to its tie-high.
+       The resynthesized ECO RTL is only the reference of the equivalence check.
+     - ECO 2's equivalence check against the resynthesized ECO RTL (``make eco2-equiv`` on
+       the final netlist, and ``make eco2-patch-equiv`` on the edited one before routing).
+       The patch record, which gives the spare cells used with their kind and distance and
+       the changed nets, checked against the roles in ``eco/eco2_nets.txt`` and seen to fail
+       by the planted fault ``eco2_nets_wrong_class``.
+
+The results for cases 15 to 18 are kept in the run records ``runs/spare_cells.rst`` (revision
+2.1's base, cases 16 and 17) and ``runs/eco2.rst`` (ECO 2, cases 15, 17 and 18).
 
 The first review also recomputed and found sound the area sums (about 10,300 um2 of macros,
 a core near 230 x 153 um at 52%), 3% at 1.25 times power as 2.4% at the workload's power, the

@@ -197,7 +197,7 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - RO
      - APB
      - 0x4D46_0100
-     - bits 31:8 design identification (0x4D46_01), bits 7:0 metal revision
+     - design identification and metal revision (below); 0x4D46_0101 in ECO 2's layout
    * - 0x004
      - ``CONFIG``
      - RW
@@ -245,11 +245,23 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - WO
      - core
      -
-     - writing 1 to bit 0 clears the four counters; reads 0
+     - writing 1 to bit 0 clears the four counters, and ``LAST_STATUS`` in ECO 2's layout; reads 0
 
-The metal revision in bits 7:0 of ``ID`` is set by wiring in the metal layers rather than
-held in a register. It is 0 in revision 2.1 and 1 in ECO 2, release 2.1's ECO layout, whose
-``ID`` reads 0x4D46_0101.
+``ID`` is a constant. Its metal revision is set by wiring in the metal layers rather than held
+in a register, and it tells software which of release 2.1's two layouts it talks to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:8
+     - design identification
+     - 0x4D4601
+   * - 7:0
+     - metal revision
+     - 0 in revision 2.1's base (and in release 2.0), 1 in release 2.1's ECO layout (ECO 2)
 
 Counters saturate at 0xFFFF_FFFF. Every counter changes on the core clock when a block's
 first beat leaves (``BLOCKS``, ``FAILED``, ``FLIPS``, ``LAST_STATUS``) or when an input
@@ -266,8 +278,17 @@ Access rules:
 * A ``CLEAR`` in the same core cycle as a counter event clears the four counters and then
   counts the event, so they hold that event alone: ``BLOCKS`` 1, ``FAILED`` 1 if the block
   failed, ``FLIPS`` the block's flip count and ``INPUT_ERRORS`` 1. An event one core cycle
-  earlier is cleared. ``LAST_STATUS`` is not cleared. This is the rule from release 1.1 (ECO
-  1); in release 1.0 the clear won in that cycle and the event was not counted.
+  earlier is cleared, and an event one core cycle later is counted after the clear. This is
+  the rule from release 1.1 (ECO 1); in release 1.0 the clear won in that cycle and the event
+  was not counted.
+* In revision 2.1's base layout, as in release 2.0, a ``CLEAR`` leaves ``LAST_STATUS`` as it
+  is.
+* ECO 2 changes this in release 2.1's ECO layout (``ID`` bits 7:0 = 1). A ``CLEAR`` also
+  clears ``LAST_STATUS``, by the same rule as the counters. A ``CLEAR`` in the core cycle of a
+  block event clears the register and then loads the event, so it holds that block's status
+  word. A block event one core cycle earlier is cleared, so the register reads 0, and a block
+  event one core cycle later sets it to that block's status word. An input error does not load
+  ``LAST_STATUS``, so after a ``CLEAR`` it reads 0 until the next block event.
 * A read or ``CLEAR`` of a core-domain register acts in one core cycle. A read and a
   ``CLEAR`` whose setup phases end on ``pclk`` edges that meet ``clk`` in the same phase act
   the same number of core cycles after those edges. Near the synchronizer's sampling point

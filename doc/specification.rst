@@ -495,6 +495,149 @@ flops. The group totals over the block stay within 2% of each other.
 Memory BIST runs a March C- test on all 14 macros in parallel through multiplexers inside the
 SRAM wrappers and reports through ``bist_done`` and ``bist_fail``.
 
+Spare cells
+===========
+
+Since revision 2.1 the base layers carry spare cells, so that a fix found after the masks
+are made can be wired from cells that are already there and changes only metal and via
+masks. Release 2.0 had none, and ECO 1 had to add 120 cells to release 1.0, which changed
+every mask.
+
+The spares come in clusters. A cluster contains 16 cells of standard threshold voltage in
+three rows side by side: 13 logic cells of low drive, one plain flop, one tie-low and one
+tie-high cell. The kinds are those that a small change to this design's control logic
+takes. Each cell has the smallest drive that the flow may use, which is x2 for AND2 and OR2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs on the tie-high
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - A, B
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     -
+   * - ``inv_1``, ``inv_2``
+     - INVx1_ASAP7_75t_R
+     -
+   * - ``and2``
+     - AND2x2_ASAP7_75t_R
+     - A, B
+   * - ``or2``
+     - OR2x2_ASAP7_75t_R
+     -
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     -
+   * - ``aoi21``
+     - AOI21x1_ASAP7_75t_R
+     - A1, A2
+   * - ``oai21``
+     - OAI21x1_ASAP7_75t_R
+     - B
+   * - ``ao21``
+     - AO21x1_ASAP7_75t_R
+     - A1, A2
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     -
+   * - ``buf_1``, ``buf_2``
+     - BUFx2_ASAP7_75t_R
+     -
+   * - ``dff``
+     - DFFHQNx1_ASAP7_75t_R
+     -
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - (drives the tie-low net)
+   * - ``tiehi``
+     - TIEHIx1_ASAP7_75t_R
+     - (drives the tie-high net)
+
+Every cell is named ``spare_<cluster>_<kind>``, for example ``spare_d012_ao21``. The cluster
+name is a letter for its region, ``g`` for the regular grid and ``d`` for the dense lattice,
+and a three-digit number counted row by row from the south-west corner. An ECO script finds
+the nearest free cell of a kind by name and place. A spare is free while its outputs are open
+and every input is on a tie net.
+
+Places
+------
+
+The regular grid divides the core (230.04 x 153.36 um) into squares of about 20 um, 12
+columns and 8 rows of 19.2 um, with a cluster point in the middle of each. Before any
+cluster moves off a keep-out, no point of a square is more than 13.6 um, half its diagonal,
+from its cluster.
+
+The dense lattice halves that step to 9.6 um, so every second dense point in each direction
+is a grid point. It serves the logic where changes to control and status are likeliest:
+
+* the APB registers on their core side (the registers of ``u_apb_regs`` that are not clocked
+  from the APB clock multiplexer),
+* the sequencer,
+* the output unit's status and counter logic (status, block, flip queue count, read and valid
+  registers, and the heads, tails and phases of its queues),
+* the scheduler's issue logic (scan, queue and issue registers, and the count of decodes in
+  flight).
+
+After global placement the script counts the registers and clock gates of each of these
+units in the 9.6 um square around each dense point. A dense point whose square holds at least
+four of one unit's gets a cluster. The register patterns of each unit are in
+``flow/spare_cells.tcl``.
+
+A cluster must sit on three rows with 1 um to spare at either end, clear of every placement
+blockage and macro halo. The script finds the rows, blockages and halos by query. A point
+that does not fit moves to the nearest place that does, within 9.6 um for a grid point and
+4.8 um for a dense point, and is dropped otherwise. No cluster comes within 8.6 um (0.9 of
+the dense step) of another. Grid points over the macro rows land in the channels beside the
+macros this way.
+
+Revision 2.1's base holds 103 clusters, 72 on the grid and 31 dense, which are 1,648 cells.
+
+Number of spares
+----------------
+
+The spares are sized from the changes that this design has needed, not from the
+utilization. ECO 1 took about 26 gates of control logic spread over the APB register block,
+and ECO 2 takes four spare gates. On the 19.2 um grid every kind lies within about 14 um of
+any row, and at the dense pitch over the control logic a change of ECO 1's size finds each
+kind that it needs two or three times within 10 um. The spares are counted apart from
+the function in every record (cells, area, utilization and leakage), and revision 2.1's
+figures are in ``runs/spare_cells.rst``.
+
+Connections and marks
+---------------------
+
+Every input of a spare is tied to its own cluster's tie-low or tie-high cell, at the value
+that leaves the cell's other inputs in control (high on AND inputs, low on OR inputs, as in
+the table). A change that uses part of a cell then moves only the pins it needs. Every output
+is open. The tie nets (``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``) reach only
+the cells of their own cluster.
+
+The spare flop's clock and data inputs are tied low, so it is no clock sink and the trees do
+not change. The spares are placed after the chains are stitched and the flop has no scan
+input, so no chain changes either. A spare flop that an ECO uses is joined by metal to the
+branch of the shift group whose count it unbalances least, and timed.
+
+The spare logic and tie cells and their tie nets are dont_touch, so that repair, resizing and
+hold buffering neither size, move nor remove them. The spare flops are not dont_touch,
+because the tree builder stops at a dont_touch flop. Instead, once detailed placement has
+legalized the spares with the rest of the cells, every spare gets a FIRM placement, and its
+master and place are recorded in the database.
+
+Every stage from placement to the final database compares the spares with that record,
+writes a table of them by kind and region (``<stage>_spares.rpt``) and fails when a spare is
+missing, has another master, has moved, or has a pin on any net but its cluster's tie nets.
+``make check-spares`` checks the final DEF and routed netlist on their own:
+
+* every cluster holds each kind at its master,
+* every input is on its cluster's tie net at its idle value, and none floats,
+* no output drives a load, and the tie nets reach only their cluster,
+* no spare pin is on a clock net and no spare lies on a path from a ``scan_in`` port,
+* the routed netlist joins every spare as the DEF does.
+
 Metal revision field
 ====================
 
@@ -515,6 +658,125 @@ floorplan on, so that repair neither removes, resizes nor shares them. ``make
 check-rev-field`` checks a synthesized or routed netlist: both cells of every pair, the cell
 that drives each bit, each bit's path through combinational cells to its read-data register
 (``response_data``), and the value.
+
+Metal-only changes
+==================
+
+ECO 2 is the first change made on revision 2.1's routed database with metal and vias alone.
+It makes a ``CLEAR`` also clear ``LAST_STATUS`` (the rule is in the interface document) and
+sets the metal revision to 1. Release 2.1 holds both layouts, revision 2.1's base and ECO 2,
+each signed off in both power variants. The base keeps its RTL and scripts, so that make
+rebuilds its database, and the ECO's RTL and bench changes are ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to copies in
+``build/eco2``, and the resynthesized patched RTL serves only as the reference of the
+equivalence check.
+
+The edit
+--------
+
+``LAST_STATUS`` is a gated bank of 32 flops behind three clock gates, and its next value
+already has the reset's term: each flop's data pin comes from a two-input gate of its status
+bit and an active-high reset term. The smallest change therefore joins the decoded clear to
+that term and to the gate enables, rather than copying the changed registers' fan-in cones as
+ECO 1 did, which would have taken about 45 spare gates. ``flow/eco2_1_patch.tcl`` makes three
+explicit edits:
+
+1. The 32 reset-term pins move to new nets. A spare AO21 computes the reset term or
+   ``clear_now`` and not ``event_block``, where ``clear_now`` is the decoded ``CLEAR`` on the
+   core side, and two spare buffers carry its output to 16 of the pins each, split by place.
+2. A spare OR2 of the old enable (``event_block``) and ``clear_now`` drives the enables of the
+   bank's three clock gates.
+3. The read logic of bit 0 of the revision field moves from the bit's tie-low cell to its
+   tie-high.
+
+The script finds the bank, its gates and the nets it joins by query, and confirms each role
+by simulating the logic with constants on the registers that feed it. It takes the nearest
+free spare of each kind to the cells it joins, and its report lists each spare used, its
+master and its distance. The changed nets are written with their pins and their class (a new
+net, a net that gains pins, loses pins, or both), and make checks that list against the roles
+below (``eco/eco2_nets.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Nets
+     - Change
+   * - ``clear_now``
+     - 1
+     - gains the AO21 and the OR2
+   * - ``event_block`` complement
+     - 1
+     - gains the AO21
+   * - old gate enable
+     - 1
+     - gains the OR2, loses the three gates
+   * - new gate enable
+     - 1
+     - new, from the OR2 to the three gates
+   * - clear and reset term
+     - 1
+     - new, from the AO21 to both buffers
+   * - buffered clear and reset term
+     - 2
+     - new, 16 reset-term pins each
+   * - old reset term
+     - 1 or more
+     - loses the 32 pins, and the net nearest the AO21 feeds it
+   * - spare tie nets
+     - 1 or more
+     - lose the used spares' inputs
+   * - revision bit 0, tie-low
+     - 1
+     - loses the read logic
+   * - revision bit 0, tie-high
+     - 1
+     - gains the read logic
+
+No cell is added, removed, moved or resized, fill included. A hold miss on a changed path is
+mended with spare buffers, never with a new cell, and setup keeps at least 100 ps at SS in
+every mode.
+
+Routing
+-------
+
+A detailed route of the whole database moves wires that the patch does not touch. ECO 1's
+route rerouted 241 nets for 199 with changed pins, and the router also moves the clock
+trunks on M4 to M7 beside the APB block. Lowering the top layer on the routed database does
+not help, since the router then stops at the old route guides. ECO 2 therefore routes its
+changed nets alone:
+
+1. Branches that led only to removed pins are trimmed back to their junction, never on M5 or
+   above. A net that only gains or loses a pin keeps its other wires.
+2. A scratch session opens the trimmed DEF with every other net, the clock nets included, held
+   as special wiring, which the router neither moves nor routes, and with M2 to M4 as the
+   signal layers. Only the changed nets and branches are routed there.
+3. The changed nets' new wiring is spliced into the trimmed DEF.
+4. A second session reads the result back, checks opens, antennas and design rules over the
+   whole block, and compares it with the start DEF. Only the nets of the patch may differ, and
+   nothing on M5 and above (V4 up) may change.
+
+The aim is to change M1 to M4 and their vias alone. M7 to M9 and their vias must not change
+in any case, since they hold the feedthrough bands, the power grid and the abstract's
+obstructions. ``runs/eco2.rst`` names every layer that changed and the masks that a
+metal-only tapeout would need.
+
+Frozen items
+------------
+
+ECO 2's sign-off configuration (``signoff/megaclite_fec_eco2.toml``, named
+``megaclite_fec_eco2-func`` and ``megaclite_fec_eco2-shift``) holds it to revision 2.1's
+routed database:
+
+* the base layers (cells and their places), ports, pins, pin order, outline and clock tree
+  are frozen,
+* M7, V6, V7, M8, V8 and M9 are listed as unchanged layers,
+* ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0,
+* ``nets_rerouted`` is bounded, before the run, by the size of the patch's net list.
+
+The project's own comparison (``make eco2-compare``) adds two rules. The nets whose wiring
+differs between the final DEF and the start DEF are exactly the patch's list, and hold at FF
+on every path outside the changed nets' fan-out is within 1 ps of the base's, in every mode.
+The patch's gates, spares, nets, layers and timing are recorded in ``runs/eco2.rst``.
 
 Sizing
 ======
