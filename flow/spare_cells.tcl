@@ -298,6 +298,8 @@ puts "spare clusters: $cluster_count(g) on the grid, $cluster_count(d) dense,\
   $moved_clusters moved off a keep-out, $dropped_clusters dropped"
 
 # Cells, ties and marks
+# The tie nets are named apart from their tie cells, since the timer does
+# not match the parasitics of a net that has its driver's instance name.
 # Spare logic and tie cells are dont_touch, and so are the tie nets, so
 # that repair neither sizes, buffers nor removes them. The spare flop is
 # left free, because the tree builder stops at a dont_touch flop; its tied
@@ -326,8 +328,8 @@ foreach cluster $clusters {
     }
   }
 
-  set low [odb::dbNet_create $block ${prefix}_tielo]
-  set high [odb::dbNet_create $block ${prefix}_tiehi]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
   [[dict get $cells tielo] findITerm L] connect $low
   [[dict get $cells tiehi] findITerm H] connect $high
   foreach {kind master_name high_pins} $spare_kinds {

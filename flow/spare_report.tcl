@@ -72,9 +72,9 @@ proc report_spares {stage} {
       set net [$iterm getNet]
       set actual [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
       if {![$iterm isOutputSignal]} {
-        set allowed [list ${cluster}_tielo ${cluster}_tiehi]
+        set allowed [list ${cluster}_low ${cluster}_high]
       } elseif {$kind in {tielo tiehi}} {
-        set allowed [list ${cluster}_$kind]
+        set allowed [list ${cluster}_[dict get {tielo low tiehi high} $kind]]
       } else {
         set allowed NULL
       }
@@ -85,7 +85,7 @@ proc report_spares {stage} {
     }
   }
   foreach cluster [dict keys $clusters] {
-    foreach tie {tielo tiehi} {
+    foreach tie {low high} {
       set net [$block findNet ${cluster}_$tie]
       if {$net eq "NULL"} {
         lappend problems "net ${cluster}_$tie is missing"
