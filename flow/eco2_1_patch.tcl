@@ -553,6 +553,13 @@ foreach row $rows {
 close $report
 puts "spare cells used [dict size $used], changed nets [llength $rows]"
 
+# Spare cells joined, for the spare check of the ECO's databases
+set handle [open $results_dir/eco2_spares_used.txt w]
+foreach name [lsort [dict keys $used]] {
+  puts $handle $name
+}
+close $handle
+
 write_db $results_dir/eco2_1_patch.odb
 write_def $results_dir/eco2_1_patch.def
 set fill_cells {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L
