@@ -171,15 +171,40 @@ signoff-eco2-func: eco2-views
 signoff-eco2-shift: eco2-views
 	signoff run signoff/megaclite_fec_eco2.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
+# Spare cells of ECO 2's final database, where those of the patch's list must
+# be joined and every other one free
+ECO2_SPARES_USED ?= $(ECO2_PNR)/eco2_spares_used.txt
+ECO2_CHECK_SPARES = python3 scripts/check_spares.py --def $(ECO2_FINAL).def --netlist $(ECO2_FINAL).v \
+	--used $(ECO2_SPARES_USED)
+
+.PHONY: eco2-check-spares eco2-spares-fault
+eco2-check-spares: $(ECO2_FINAL).odb
+	$(ECO2_CHECK_SPARES)
+
+# The same check on a list with one joined spare swapped for a free one
+eco2-spares-fault: $(ECO2_FINAL).odb
+	@mkdir -p $(ECO2)/faults
+	python3 tests/faults/spares_used_swapped.py $(ECO2_SPARES_USED) $(ECO2_FINAL).def $(ECO2)/faults/spares_used.txt
+	if python3 scripts/check_spares.py --def $(ECO2_FINAL).def --netlist $(ECO2_FINAL).v \
+	    --used $(ECO2)/faults/spares_used.txt > $(ECO2)/faults/spares_used.log; then \
+	  echo "FAIL spare cells: a wrong list of used spares passed"; exit 1; fi
+	grep '^FAIL used spares' $(ECO2)/faults/spares_used.log
+	grep '^FAIL open outputs' $(ECO2)/faults/spares_used.log
+
 # The project's own checks on ECO 2's routed netlist
 # The scan chains are the base's, which the ECO does not touch. Memory BIST
-# in gate simulation and IR are sign-off's gatesim and ir checks.
+# in gate simulation and IR are sign-off's gatesim and ir checks. The bump
+# check is called directly, since FINAL set on a make call would also point
+# the base's last layout stage at the ECO's database.
 eco2-checks: eco2-views eco2-equiv eco2-compare
-	$(MAKE) --no-print-directory check-bumps-routed FINAL=$(ECO2_FINAL)
+	$(ECO2_CHECK_SPARES)
+	python3 scripts/check_rev_field.py --expect 0x01 $(ECO2_NETLIST)
+	python3 scripts/check_rev_field.py --expect 0x01 $(ECO2_FINAL).v
+	python3 scripts/check_bump_groups.py $(PNR)/5_place.def $(ECO2_FINAL).def
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO2_FINAL).v SCAN_CHAINS=$(PNR)/reports/scan_chains.rpt \
 	  SCAN_OUT=$(ECO2)/scan
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(ECO2_FINAL).v FOUR_STATE_OUT=$(ECO2)/four_state_netlist
-	$(ECO2_MAKE) check-handoff
-	$(ECO2_MAKE) check-timing-model
+	+$(ECO2_MAKE) check-handoff
+	+$(ECO2_MAKE) check-timing-model
 
 endif

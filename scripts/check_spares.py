@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Count the spare cells of the final layout and check that none is joined to the function."""
+"""Count the spare cells of a layout and check that none is joined to the function, apart
+from those that an ECO lists as used."""
 
 import argparse
 import glob
@@ -139,6 +140,23 @@ def read_verilog(path):
     return found
 
 
+def read_used(path):
+    """Instance names of the spare cells that an ECO joined, one a line."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    names = []
+    for number, line in enumerate(lines, 1):
+        if not SPARE_NAME.fullmatch(line.strip()):
+            raise Failure(f"{path}:{number}: '{line}' is not a spare cell name")
+        names.append(line.strip())
+    if not names:
+        raise Failure(f"{path} lists no spare cell")
+    repeated = sorted(name for name, count in Counter(names).items() if count > 1)
+    if repeated:
+        raise Failure(f"{path} lists {', '.join(repeated)} more than once")
+    return set(names)
+
+
 def clock_nets(components, nets, clock_use, port_nets, masters):
     """Nets from the clock ports through buffers, inverters, clock gates and other logic,
     up to the first register or macro, with the nets that the DEF marks as clock."""
@@ -198,6 +216,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist of the same database")
     parser.add_argument("--kinds", default="flow/spare_cells.tcl", help="script that places the spare cells")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "lef"))
+    parser.add_argument("--used", help="spare cells that an ECO joined to the function, one a line")
     args = parser.parse_args()
 
     checks = Checks()
@@ -210,6 +229,7 @@ def main():
         masters = read_lef_masters(lef_paths)
         components, nets, clock_use, port_nets = read_def(args.def_file)
         netlist = read_verilog(args.netlist)
+        used = read_used(args.used) if args.used else set()
     except (OSError, Failure) as error:
         print(f"FAIL inputs: {error}")
         print("FAIL spare cells")
@@ -237,18 +257,26 @@ def main():
 
     # Table
     counts = Counter()
+    used_counts = Counter()
     for cluster, members in clusters.items():
-        for kind in members:
+        for kind, name in members.items():
             counts[kind, region_of[cluster]] += 1
+            if name in used:
+                used_counts[kind] += 1
+
+    def used_column(value):
+        return f" {value:>6}" if args.used else ""
+
     print(f"Spare cells in {args.def_file}")
-    print(f"{'kind':<8} {'master':<22} {'grid':>6} {'dense':>6} {'total':>6}")
+    print(f"{'kind':<8} {'master':<22} {'grid':>6} {'dense':>6} {'total':>6}{used_column('used')}")
     for kind, (master, _) in kinds.items():
         print(f"{kind:<8} {master:<22} {counts[kind, 'g']:>6} {counts[kind, 'd']:>6} "
-              f"{counts[kind, 'g'] + counts[kind, 'd']:>6}")
+              f"{counts[kind, 'g'] + counts[kind, 'd']:>6}{used_column(used_counts[kind])}")
     grid = sum(1 for region in region_of.values() if region == "g")
     total_grid = sum(count for (kind, region), count in counts.items() if region == "g")
     total_dense = sum(count for (kind, region), count in counts.items() if region == "d")
-    print(f"{'cells':<8} {'':<22} {total_grid:>6} {total_dense:>6} {total_grid + total_dense:>6}")
+    print(f"{'cells':<8} {'':<22} {total_grid:>6} {total_dense:>6} {total_grid + total_dense:>6}"
+          f"{used_column(sum(used_counts.values()))}")
     print(f"{'clusters':<8} {'':<22} {grid:>6} {len(clusters) - grid:>6} {len(clusters):>6}")
 
     # Kind, master and completeness
@@ -276,6 +304,16 @@ def main():
             pin_net[inst, pin] = net
     spare_names = {name for members in clusters.values() for name in members.values()}
     tie_problems = []
+    used_problems = []
+    tie_masters = {kinds["tielo"][0], kinds["tiehi"][0]}
+    tie_driven = {net for net, pins in nets.items()
+                  if any(inst != "PIN" and components[inst]["master"] in tie_masters for inst, _ in pins)}
+    for name in sorted(used):
+        kind = SPARE_NAME.fullmatch(name).group(3)
+        if name not in spare_names:
+            used_problems.append(f"{name} is not a spare cell of the DEF")
+        elif kind in ("tielo", "tiehi"):
+            used_problems.append(f"{name} is a tie cell, not spare logic")
     output_problems = []
     net_problems = []
     tie_nets = {}
@@ -289,6 +327,15 @@ def main():
                 if pin in ("VDD", "VSS"):
                     continue
                 net = pin_net.get((name, pin))
+                if name in used and kind not in ("tielo", "tiehi"):
+                    if direction == "OUTPUT":
+                        if not [p for p in nets.get(net, []) if p != (name, pin)]:
+                            used_problems.append(f"{name}/{pin} drives no load")
+                    elif net is None:
+                        used_problems.append(f"{name}/{pin} is floating")
+                    elif net in tie_driven:
+                        used_problems.append(f"{name}/{pin} is still on tie net {net}")
+                    continue
                 if direction == "OUTPUT":
                     if kind in ("tielo", "tiehi"):
                         if net is None:
@@ -314,13 +361,19 @@ def main():
                 net_problems.append(f"tie net {net} of {cluster} reaches {', '.join(others[:3])}")
     checks.result("tie inputs", tie_problems,
                   "every spare input on its own cluster's tie net at its idle value, none floating")
-    checks.result("open outputs", output_problems, "no spare output drives a load")
+    checks.result("open outputs", output_problems,
+                  "no unlisted spare output drives a load" if args.used else "no spare output drives a load")
     checks.result("tie nets", net_problems, "each cluster's tie nets reach only that cluster's spares")
+    if args.used:
+        checks.result("used spares", used_problems,
+                      f"all {len(used)} spares of {os.path.basename(args.used)} joined, no input on a tie net")
 
     # Clock nets and chains
+    # A spare flop that an ECO uses is joined to a branch of the tree by its clock pin
     clocks = clock_nets(components, nets, clock_use, port_nets, masters)
     on_clock = sorted(f"{inst}/{pin} on clock net {net}" for net in clocks
-                      for inst, pin in nets.get(net, []) if inst in spare_names)
+                      for inst, pin in nets.get(net, [])
+                      if inst in spare_names and not (inst in used and pin == "CLK"))
     checks.result("clock nets", on_clock,
                   f"no spare pin on any of the {len(clocks)} clock nets, no spare flop is a tree sink")
     chained = sorted(spare_names & scan_chain_cells(components, nets, port_nets, masters))
