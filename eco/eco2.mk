@@ -65,7 +65,8 @@ eco2-patch: $(ECO2_PNR)/eco2_1_patch.odb
 eco2-route: $(ECO2_PNR)/eco2_2_route.def
 eco2-layout: $(ECO2_FINAL).odb
 
-$(ECO2_PNR)/eco2_1_patch.odb $(ECO2_PNR)/eco2_1_patch.def $(ECO2_PNR)/eco2_1_patch.v $(ECO2_NETS) &: \
+$(ECO2_PNR)/eco2_1_patch.odb $(ECO2_PNR)/eco2_1_patch.def $(ECO2_PNR)/eco2_1_patch.v $(ECO2_NETS) \
+		$(ECO2_PNR)/eco2_spares_used.txt &: \
 		$(call content,eco2_1_patch,flow/eco2_1_patch.tcl scripts/eco2_compare.py $(ECO2_EXPECTED) $(FLOW_COMMON)) \
 		$(ECO2_START).odb
 	@mkdir -p $(ECO2_LOGS)

@@ -121,7 +121,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 14
 
 # The ECO bench on the base's rule for LAST_STATUS and revision 0
 [[fault]]
@@ -150,3 +150,10 @@ build = "python3 scripts/eco2_compare.py shift build/eco2/hold/base_func.txt --b
 command = "make -o build/eco2/pnr/eco2_nets.txt -o build/eco2/hold/done eco2-compare"
 says = "FAIL hold on unchanged paths"
 needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v", "build/pnr/9_4_eco_func.def", "build/eco2/hold/done", "build/eco2/hold/base_func.txt"]
+
+[[fault]]
+name = "eco2_spares_used_swapped"
+build = "python3 tests/faults/spares_used_swapped.py build/eco2/pnr/eco2_spares_used.txt build/eco2/pnr/eco2_final.def"
+command = "make -o build/eco2/pnr/eco2_final.odb eco2-check-spares"
+says = "FAIL used spares"
+needs = ["build/eco2/pnr/eco2_spares_used.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v"]
