@@ -764,6 +764,7 @@ def prepare(args):
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
 
     route_layers = set(args.route_layers.split(","))
+    keepouts = []
     trimmed_blocks = {}
     trims = {}
     route = {}
@@ -865,6 +866,29 @@ def prepare(args):
         statements = [s for i, s in enumerate(statements) if i not in drop]
         trimmed_blocks[name] = join_block(header, statements)
 
+    # Changed nets kept from an earlier pass
+    # A repair pass reroutes only the nets in its list. Every other changed
+    # net keeps the wiring that the earlier pass spliced, and is held with
+    # it in the scratch DEF like any other net.
+    if args.reroute:
+        again = read_names(args.reroute)
+        for name in sorted(again - set(route)):
+            raise SpliceError(f"net {name}: listed for rerouting but not routed")
+        earlier = Def(args.earlier)
+        for name in nets:
+            if name not in again:
+                trimmed_blocks[name] = earlier.block(name)
+                route.pop(name, None)
+        with open(args.keepouts) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if len(words) != 6:
+                    raise SpliceError(f"{args.keepouts}:{number}: expected '<net> <layer> x0 y0 x1 y1'")
+                if unescape(words[0]) in again:
+                    keepouts.append((words[1], tuple(int(v) for v in words[2:])))
+        report.append(f"repair pass: {len(route)} of the changed nets rerouted, the others held, "
+                      f"{len(keepouts)} places where they failed before kept out")
+
     # Trimmed patch
     lines = list(patch.lines)
     for name, block in trimmed_blocks.items():
@@ -883,7 +907,6 @@ def prepare(args):
     regular = []
     plan = []
     anchors = []
-    keepouts = []
     route_layers = set(args.route_layers.split(","))
     for block in patch.blocks:
         raw_name = block[0].split()[1]
@@ -1007,6 +1030,9 @@ def splice(args):
     for branch, layer, *values in re.findall(pattern, pins):
         a, b, c, d, x, y = (int(v) for v in values)
         anchors[branch] = (layer, (x + a, y + b, x + c, y + d))
+    if args.reroute:
+        again = read_names(args.reroute)
+        nets = {name: value for name, value in nets.items() if name in again}
     plan = read_plan(args.plan, nets)
     for block in trimmed.blocks:
         name = unescape(block[0].split()[1])
@@ -1060,6 +1086,14 @@ def read_plan(path, nets):
         if name not in nets:
             raise SpliceError(f"{path}: {name} is not a changed net")
     return plan
+
+
+def read_names(path):
+    with open(path) as handle:
+        names = {unescape(line.strip()) for line in handle if line.strip()}
+    if not names:
+        raise SpliceError(f"{path}: no nets")
+    return names
 
 
 def clip_to_anchor(statements, anchor):
@@ -1207,6 +1241,71 @@ def compare(args):
     return 0
 
 
+def read_violations(path):
+    """Violations of a DRC report, each as (type, nets, other sources, box)."""
+    violations = []
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    number = 0
+    while number < len(lines):
+        line = lines[number]
+        if not line or line.startswith("generated-by:"):
+            number += 1
+            continue
+        if not line.startswith("violation type:") or number + 2 >= len(lines):
+            raise SpliceError(f"{path}:{number + 1}: line not understood: {line}")
+        kind = line.split(":", 1)[1].strip()
+        sources = lines[number + 1]
+        box = lines[number + 2]
+        if not sources.startswith("srcs:") or not box.startswith("bbox ="):
+            raise SpliceError(f"{path}:{number + 1}: violation without sources and box")
+        names = set()
+        others = []
+        for source in sources.split()[1:]:
+            if source.startswith("net:"):
+                names.add(unescape(source[4:]))
+            else:
+                others.append(source)
+        violations.append((kind, names, others, box.split("=", 1)[1].strip()))
+        number += 3
+    return violations
+
+
+def offenders(args):
+    """Changed nets to reroute so that each violation loses one of its nets.
+
+    The nets of a violation are taken in turn from round to round, so that a
+    pair that touches is tried with either net held. The box of each
+    violation is added to the keep-outs of the net picked for it, so that a
+    rerouted net does not go back to a place where it failed before."""
+    violations = read_violations(args.drc)
+    routed = sorted(read_plan(args.plan, read_net_list(args.nets)))
+    chosen = set()
+    stuck = []
+    places = []
+    for kind, names, others, box in violations:
+        candidates = [name for name in routed if name in names]
+        text = f"{kind} {box} between {' '.join(sorted(names) + others)}"
+        if not candidates:
+            stuck.append(text)
+            continue
+        pick = candidates[(args.round - 1) % len(candidates)]
+        chosen.add(pick)
+        print(f"violation {text}: reroute {pick}")
+        numbers = [int(round(float(value) * 1000)) for value in re.findall(r"-?\d+\.\d+", box)]
+        layer = box.split()[-1]
+        if len(numbers) == 4 and numbers[0] < numbers[2] and numbers[1] < numbers[3]:
+            places.append(f"{pick} {layer} {' '.join(str(number) for number in numbers)}")
+    with open(args.keepouts, "a") as out:
+        out.write("".join(line + "\n" for line in places))
+    for text in stuck:
+        print(f"FAIL violation {text} involves no routed changed net")
+    with open(args.out, "w") as out:
+        out.write("".join(name + "\n" for name in sorted(chosen)))
+    print(f"{len(violations)} violations, {len(chosen)} nets to reroute")
+    return 1 if stuck else 0
+
+
 def new_shapes_add(shapes, element, library):
     for layer, box in routing_shapes(element, library):
         shapes[layer].append(box)
@@ -1240,6 +1339,9 @@ def main():
     step.add_argument("--trimmed", required=True, help="output: the patched DEF with lost branches trimmed")
     step.add_argument("--hold", required=True, help="output: the scratch DEF for the router")
     step.add_argument("--plan", required=True, help="output: the nets to route, each whole or as a branch")
+    step.add_argument("--reroute", help="repair pass: file of the changed nets to route again")
+    step.add_argument("--earlier", help="repair pass: spliced DEF whose wiring the other changed nets keep")
+    step.add_argument("--keepouts", help="repair pass: places where nets failed, '<net> <layer> x0 y0 x1 y1'")
 
     step = steps.add_parser("splice", help="add the routed wiring of the changed nets")
     step.add_argument("--trimmed", required=True)
@@ -1247,6 +1349,15 @@ def main():
     step.add_argument("--plan", required=True, help="the nets to route, as prepare wrote them")
     step.add_argument("--nets", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--reroute", help="repair pass: file of the changed nets routed again")
+
+    step = steps.add_parser("offenders", help="changed nets to reroute for the violations of a DRC report")
+    step.add_argument("--drc", required=True, help="DRC report of the spliced DEF")
+    step.add_argument("--nets", required=True)
+    step.add_argument("--plan", required=True, help="plan of the first pass, whose nets may be rerouted")
+    step.add_argument("--round", required=True, type=int)
+    step.add_argument("--out", required=True, help="output: the nets to reroute, one a line")
+    step.add_argument("--keepouts", required=True, help="places where the picked nets failed, appended to")
 
     step = steps.add_parser("compare", help="nets and layers whose wiring differs from the start")
     step.add_argument("--start", required=True)
@@ -1257,11 +1368,15 @@ def main():
     step.add_argument("--frozen-layers", default="")
 
     args = parser.parse_args()
+    if args.step == "prepare" and not bool(args.reroute) == bool(args.earlier) == bool(args.keepouts):
+        parser.error("--reroute, --earlier and --keepouts go together")
     try:
         if args.step == "prepare":
             prepare(args)
         elif args.step == "splice":
             splice(args)
+        elif args.step == "offenders":
+            return offenders(args)
         else:
             return compare(args)
     except SpliceError as error:
