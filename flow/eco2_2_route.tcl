@@ -85,18 +85,25 @@ if {$session eq "route"} {
   # every other net held, the clean changed nets with their new wiring. The
   # net is taken in turn from each violation's nets, so that a second round
   # holds the one that the first rerouted, and the places where a net failed
-  # are blocked in its later rounds.
+  # are blocked in its later rounds. A listed net whose kept wiring is in a
+  # violation, such as a spare tie net that runs over the only free track to
+  # a new pin, drops that wiring instead, and is routed again with the
+  # violation's other nets in the next round.
   set repair_rounds 4
   set reroute_file $eco_dir/eco2_2_repair_nets.txt
   set keepout_file $eco_dir/eco2_2_repair_keepouts.txt
-  file delete $keepout_file
-  close [open $keepout_file w]
+  set release_file $eco_dir/eco2_2_repair_releases.txt
+  foreach file [list $keepout_file $release_file] {
+    file delete $file
+    close [open $file w]
+  }
   for {set round 1} {1} {incr round} {
     set drc_report $reports_dir/eco2_2_repair_${round}_drc.rpt
     run_session drc $drc_report [list ECO2_CHECK $eco_dir/eco2_2_route.def ECO2_REPORT $drc_report]
     exec python3 $splice offenders --drc $drc_report --nets $eco_dir/eco2_nets.txt \
       --plan $eco_dir/eco2_2_plan.txt --round $round --out $reroute_file \
-      --keepouts $keepout_file >@ stdout 2>@ stderr
+      --keepouts $keepout_file --releases $release_file --current $eco_dir/eco2_2_route.def \
+      --patch $eco_dir/eco2_1_patch.def --lef {*}$lef_files >@ stdout 2>@ stderr
     if {[file size $reroute_file] == 0} {
       puts "ECO 2 route: no violation on the changed nets after [expr {$round - 1}] repair rounds"
       break
@@ -108,7 +115,7 @@ if {$session eq "route"} {
     exec python3 $splice prepare --patch $eco_dir/eco2_1_patch.def --nets $eco_dir/eco2_nets.txt \
       --lef {*}$lef_files --frozen-layers $frozen_layers \
       --reroute $reroute_file --earlier $eco_dir/eco2_2_route.def --keepouts $keepout_file \
-      --trimmed $eco_dir/eco2_2_repair_trim.def --hold $eco_dir/eco2_2_repair_hold.def \
+      --releases $release_file --trimmed $eco_dir/eco2_2_repair_trim.def --hold $eco_dir/eco2_2_repair_hold.def \
       --plan $eco_dir/eco2_2_repair_plan.txt >@ stdout 2>@ stderr
     run_session route $eco_dir/eco2_2_repair_scratch.def [list ECO2_HOLD $eco_dir/eco2_2_repair_hold.def \
       ECO2_SCRATCH $eco_dir/eco2_2_repair_scratch.def ECO2_REPORT $reports_dir/eco2_2_repair_$round]

@@ -483,7 +483,7 @@ def components(members, neighbours):
     return groups
 
 
-def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
+def trim(name, elements, kept_pins, removed_pins, places, library, frozen, releases=()):
     """Elements to drop so that the wiring joins only the kept pins.
 
     Wiring that joins nothing is cut back, with the pins as the only fixed
@@ -492,7 +492,8 @@ def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
     only to removed pins, and goes with whatever hangs on it. Old decoration
     that still touches the kept tree stays. Kept pins that the remaining
     wiring no longer joins are returned as pieces, each a set of elements
-    and its pins."""
+    and its pins. Elements that touch a release box go too, with the dead
+    ends that they leave."""
     neighbours = adjacency(elements, library)
     kept_shapes = {pin: pin_shapes(pin, places, library) for pin in kept_pins}
     removed_shapes = {pin: pin_shapes(pin, places, library) for pin in removed_pins}
@@ -500,9 +501,12 @@ def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
                 if touching_pin(element, shapes, library)} for element in elements]
     old_tree = prune(neighbours, touched, set(kept_shapes) | set(removed_shapes))
     on_removed = {i for i, pins in enumerate(touched) if pins - set(kept_shapes)}
-    new_tree = prune(neighbours, touched, set(kept_shapes), on_removed)
     frozen_elements = {i for i, element in enumerate(elements)
                        if any(layer in frozen for layer, _ in element.shapes)}
+    released = {i for i, element in enumerate(elements) if i not in frozen_elements
+                and any(layer == box_layer and touches(shape, box)
+                        for layer, shape in routing_shapes(element, library) for box_layer, box in releases)}
+    new_tree = prune(neighbours, touched, set(kept_shapes), on_removed, released)
     rest = set(range(len(elements))) - new_tree
     removed = set()
     for group in components(rest, neighbours):
@@ -510,6 +514,7 @@ def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
         lost_pin = any(touched[i] - set(kept_shapes) for i in group)
         if group & old_tree or lost_pin or not leans_on_tree:
             removed |= group
+    removed |= released
     kept_frozen = removed & frozen_elements
     removed -= frozen_elements
     remaining = set(range(len(elements))) - removed
@@ -525,16 +530,17 @@ def trim(name, elements, kept_pins, removed_pins, places, library, frozen):
         loose -= pins
         pieces.append((group, pins))
     pieces += [(set(), {pin}) for pin in sorted(loose)]
-    return removed, kept_frozen, exposed_ends(elements, removed, neighbours), pieces
+    return removed, kept_frozen, exposed_ends(elements, removed, neighbours), pieces, len(released)
 
 
-def prune(neighbours, touched, pins, first=()):
+def prune(neighbours, touched, pins, first=(), gone=()):
     """Elements left once every element that joins nothing is dropped.
 
     An element goes when the elements and pins that it touches stay joined
     without it, which takes off dead ends and redundant metal alike. The
-    pins are never dropped, and the elements in first are tried first."""
-    alive = set(range(len(neighbours)))
+    pins are never dropped, the elements in first are tried first, and
+    those in gone are dropped from the start."""
+    alive = set(range(len(neighbours))) - set(gone)
     on_pin = defaultdict(set)
     for i, names in enumerate(touched):
         for pin in names & pins:
@@ -764,6 +770,7 @@ def prepare(args):
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
 
     route_layers = set(args.route_layers.split(","))
+    releases = read_places(args.releases) if args.releases else {}
     keepouts = []
     trimmed_blocks = {}
     trims = {}
@@ -784,7 +791,7 @@ def prepare(args):
             raise SpliceError(f"net {name}: a new net has wiring in the patched DEF")
         if kind in ("gain", "both") and not added or kind in ("lose", "both") and not removed:
             raise SpliceError(f"net {name}: class {kind} does not match its pin lists")
-        if removed and statements:
+        if (removed or name in releases) and statements:
             widths = net_widths(header, patch)
             elements = []
             for statement in statements:
@@ -792,8 +799,11 @@ def prepare(args):
                 if len(parsed) != 1:
                     raise SpliceError(f"net {name}: statement with {len(parsed)} elements: {statement}")
                 elements += parsed
-            drop, kept_frozen, exposed, pieces = trim(name, elements, [p for p in pins if p not in added],
-                                                      removed, places, library, frozen)
+            drop, kept_frozen, exposed, pieces, released = trim(
+                name, elements, [p for p in pins if p not in added], removed, places, library, frozen,
+                releases.get(name, ()))
+            if released:
+                report.append(f"released {name}: {released} elements of its kept wiring where it blocked a fix")
             frozen_elements = {i for i, element in enumerate(elements)
                                if any(layer in frozen for layer, _ in element.shapes)}
 
@@ -872,20 +882,20 @@ def prepare(args):
     # it in the scratch DEF like any other net.
     if args.reroute:
         again = read_names(args.reroute)
-        for name in sorted(again - set(route)):
+        for name in sorted(again - set(route) - set(releases)):
             raise SpliceError(f"net {name}: listed for rerouting but not routed")
         earlier = Def(args.earlier)
         for name in nets:
             if name not in again:
                 trimmed_blocks[name] = earlier.block(name)
                 route.pop(name, None)
-        with open(args.keepouts) as handle:
-            for number, line in enumerate(handle, 1):
-                words = line.split()
-                if len(words) != 6:
-                    raise SpliceError(f"{args.keepouts}:{number}: expected '<net> <layer> x0 y0 x1 y1'")
-                if unescape(words[0]) in again:
-                    keepouts.append((words[1], tuple(int(v) for v in words[2:])))
+        # A place where a listed net gave way is left open, since the
+        # offenders of that violation are routed there together.
+        opened = [place for boxes in releases.values() for place in boxes]
+        for name, boxes in read_places(args.keepouts).items():
+            if name in again:
+                keepouts += [(layer, box) for layer, box in boxes
+                             if not any(layer == other and touches(box, open_box) for other, open_box in opened)]
         report.append(f"repair pass: {len(route)} of the changed nets rerouted, the others held, "
                       f"{len(keepouts)} places where they failed before kept out")
 
@@ -1096,6 +1106,20 @@ def read_names(path):
     return names
 
 
+def read_places(path):
+    """Boxes by net, from lines '<net> <layer> x0 y0 x1 y1'."""
+    places = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 6:
+                raise SpliceError(f"{path}:{number}: expected '<net> <layer> x0 y0 x1 y1'")
+            places[unescape(words[0])].append((words[1], tuple(int(v) for v in words[2:])))
+    return places
+
+
 def clip_to_anchor(statements, anchor):
     """The routed branch less the metal that lies on its anchor segment.
 
@@ -1271,35 +1295,74 @@ def read_violations(path):
     return violations
 
 
+def held_wiring(current_path, patch_path, nets, lef):
+    """Metal of each listed net that still comes from the patched DEF."""
+    current = Def(current_path)
+    patch = Def(patch_path)
+    library = Library(lef, current.dbu)
+    read_ndr(current, library)
+    held = {}
+    for name in nets:
+        header, statements = split_block(current.block(name))
+        old = set(split_block(patch.block(name))[1])
+        widths = net_widths(header, current)
+        held[name] = [shape for statement in statements if statement in old
+                      for element in parse_statement(statement, library, widths)
+                      for shape in routing_shapes(element, library)]
+    return held
+
+
 def offenders(args):
     """Changed nets to reroute so that each violation loses one of its nets.
 
     The nets of a violation are taken in turn from round to round, so that a
     pair that touches is tried with either net held. The box of each
     violation is added to the keep-outs of the net picked for it, so that a
-    rerouted net does not go back to a place where it failed before."""
+    rerouted net does not go back to a place where it failed before.
+
+    Where the violation touches wiring that a listed net kept from the
+    patched DEF, that net gives way instead: the box is added to its
+    releases, and it is rerouted together with the violation's routed nets,
+    so that they see each other."""
     violations = read_violations(args.drc)
-    routed = sorted(read_plan(args.plan, read_net_list(args.nets)))
+    nets = read_net_list(args.nets)
+    releases = read_places(args.releases)
+    routed = sorted(set(read_plan(args.plan, nets)) | set(releases))
+    held = held_wiring(args.current, args.patch, nets, args.lef) if violations else {}
     chosen = set()
     stuck = []
     places = []
+    released = []
     for kind, names, others, box in violations:
         candidates = [name for name in routed if name in names]
         text = f"{kind} {box} between {' '.join(sorted(names) + others)}"
+        numbers = [int(round(float(value) * 1000)) for value in re.findall(r"-?\d+\.\d+", box)]
+        layer = box.split()[-1]
+        if len(numbers) == 4:
+            rect = tuple(numbers)
+            blocking = sorted(name for name in names if name in held
+                              and any(shape_layer == layer and touches(shape, rect)
+                                      for shape_layer, shape in held[name]))
+            if blocking:
+                chosen |= set(blocking) | set(candidates)
+                released += [f"{name} {layer} {' '.join(str(number) for number in rect)}" for name in blocking]
+                print(f"violation {text}: {' '.join(blocking)} gives way, reroute "
+                      f"{' '.join(sorted(set(blocking) | set(candidates)))} together")
+                continue
         if not candidates:
             stuck.append(text)
             continue
         pick = candidates[(args.round - 1) % len(candidates)]
         chosen.add(pick)
         print(f"violation {text}: reroute {pick}")
-        numbers = [int(round(float(value) * 1000)) for value in re.findall(r"-?\d+\.\d+", box)]
-        layer = box.split()[-1]
         if len(numbers) == 4 and numbers[0] < numbers[2] and numbers[1] < numbers[3]:
             places.append(f"{pick} {layer} {' '.join(str(number) for number in numbers)}")
     with open(args.keepouts, "a") as out:
         out.write("".join(line + "\n" for line in places))
+    with open(args.releases, "a") as out:
+        out.write("".join(line + "\n" for line in released))
     for text in stuck:
-        print(f"FAIL violation {text} involves no routed changed net")
+        print(f"FAIL violation {text} involves no changed net")
     with open(args.out, "w") as out:
         out.write("".join(name + "\n" for name in sorted(chosen)))
     print(f"{len(violations)} violations, {len(chosen)} nets to reroute")
@@ -1342,6 +1405,7 @@ def main():
     step.add_argument("--reroute", help="repair pass: file of the changed nets to route again")
     step.add_argument("--earlier", help="repair pass: spliced DEF whose wiring the other changed nets keep")
     step.add_argument("--keepouts", help="repair pass: places where nets failed, '<net> <layer> x0 y0 x1 y1'")
+    step.add_argument("--releases", help="repair pass: places where listed nets give way, same form")
 
     step = steps.add_parser("splice", help="add the routed wiring of the changed nets")
     step.add_argument("--trimmed", required=True)
@@ -1358,6 +1422,11 @@ def main():
     step.add_argument("--round", required=True, type=int)
     step.add_argument("--out", required=True, help="output: the nets to reroute, one a line")
     step.add_argument("--keepouts", required=True, help="places where the picked nets failed, appended to")
+    step.add_argument("--releases", required=True,
+                      help="places where a listed net's kept wiring gives way, appended to")
+    step.add_argument("--current", required=True, help="the spliced DEF that was checked")
+    step.add_argument("--patch", required=True, help="patched DEF, whose wiring the listed nets kept")
+    step.add_argument("--lef", required=True, nargs="+")
 
     step = steps.add_parser("compare", help="nets and layers whose wiring differs from the start")
     step.add_argument("--start", required=True)
