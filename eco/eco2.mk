@@ -161,6 +161,21 @@ $(ECO2_HOLD)/done: $(call content,eco2_hold,flow/eco2_hold.tcl $(addprefix const
 	done
 	touch $@
 
+# Setup and hold of the paths through the changed nets, every mode at both corners
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_HOLD)/paths.txt
+
+$(ECO2_HOLD)/paths.txt: $(call content,eco2_paths,flow/eco2_paths.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) \
+		$(ECO2_FINAL).odb $(ECO2_NETS)
+	@mkdir -p $(ECO2_HOLD)
+	for mode in $(MODES); do \
+	  $(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) SDC_FILE=constraints/$$mode.sdc PATHS_INPUT=$(ECO2_FINAL).odb \
+	    PATHS_NETS=$(ECO2_NETS) PATHS_MODE=$$mode PATHS_FILE=$(ECO2_HOLD)/paths_$$mode.txt \
+	    $(PNR_EXE) -exit flow/eco2_paths.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_paths_$$mode.log || exit 1; \
+	done
+	cat $(foreach mode,$(MODES),$(ECO2_HOLD)/paths_$(mode).txt) > $@
+	cat $@
+
 # Sign-off of both power variants
 .PHONY: eco2-views signoff-eco2-func signoff-eco2-shift
 
