@@ -8,20 +8,20 @@ megaclite_fec-func,bench_steady_start_ns,2642.9
 megaclite_fec-func,bench_throughput_gbps,53.1253
 megaclite_fec-func,bench_workload_end_ns,12510.6
 megaclite_fec-func,bench_workload_start_ns,1397.9
-megaclite_fec-func,cell_area_um2,8018.55
+megaclite_fec-func,cell_area_um2,8173.02
 megaclite_fec-func,core_area_um2,35278.9
 megaclite_fec-func,die_area_um2,36279.7
-megaclite_fec-func,excepted_endpoints,1380
+megaclite_fec-func,excepted_endpoints,1428
 megaclite_fec-func,exceptions,58
-megaclite_fec-func,hold_slack_ns,0.011881
+megaclite_fec-func,hold_slack_ns,0.010062
 megaclite_fec-func,max_delays_ns,2.4547
 megaclite_fec-func,period_ns,1.2047
-megaclite_fec-func,power_mw,34.2629
-megaclite_fec-func,setup_slack_ns,0.162623
-megaclite_fec-func,standard_cell_power_mw,12.0827
-megaclite_fec-func,synth_cells,46886
-megaclite_fec-func,timed_endpoints,79058
-megaclite_fec-func,wire_length_um,558899
+megaclite_fec-func,power_mw,33.9233
+megaclite_fec-func,setup_slack_ns,0.204776
+megaclite_fec-func,standard_cell_power_mw,11.7507
+megaclite_fec-func,synth_cells,46923
+megaclite_fec-func,timed_endpoints,79086
+megaclite_fec-func,wire_length_um,538924
 megaclite_fec-shift,bench_bist_cycles,2571
 megaclite_fec-shift,bench_latency_cycles,2056
 megaclite_fec-shift,bench_shift_end_ns,8299.7
@@ -31,19 +31,19 @@ megaclite_fec-shift,bench_steady_start_ns,2642.9
 megaclite_fec-shift,bench_throughput_gbps,53.1253
 megaclite_fec-shift,bench_workload_end_ns,12510.6
 megaclite_fec-shift,bench_workload_start_ns,1397.9
-megaclite_fec-shift,cell_area_um2,8018.55
+megaclite_fec-shift,cell_area_um2,8173.02
 megaclite_fec-shift,core_area_um2,35278.9
 megaclite_fec-shift,die_area_um2,36279.7
-megaclite_fec-shift,excepted_endpoints,1380
+megaclite_fec-shift,excepted_endpoints,1428
 megaclite_fec-shift,exceptions,58
-megaclite_fec-shift,hold_slack_ns,0.011881
+megaclite_fec-shift,hold_slack_ns,0.010062
 megaclite_fec-shift,max_delays_ns,2.4547
 megaclite_fec-shift,period_ns,1.2047
-megaclite_fec-shift,power_mw,33.6434
-megaclite_fec-shift,setup_slack_ns,0.162623
-megaclite_fec-shift,synth_cells,46886
-megaclite_fec-shift,timed_endpoints,79058
-megaclite_fec-shift,wire_length_um,558899
+megaclite_fec-shift,power_mw,33.568
+megaclite_fec-shift,setup_slack_ns,0.204776
+megaclite_fec-shift,synth_cells,46923
+megaclite_fec-shift,timed_endpoints,79086
+megaclite_fec-shift,wire_length_um,538924
 megaclite_fec_eco1-func,bench_bist_cycles,2571
 megaclite_fec_eco1-func,bench_latency_cycles,2056
 megaclite_fec_eco1-func,bench_shift_end_ns,8299.7
