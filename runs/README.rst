@@ -297,3 +297,57 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,019
      - release_2_0.rst
+   * - Revision 2.1 base, first layout: sign-off failed parasitics (206 spare tie nets) and
+       could not read the netlist for equivalence, power and gate simulation, since each tie
+       net had its tie cell's name
+     - 2f65f45
+     - GDS and sign-off
+     - +0.1979 (router's final timing)
+     - 0
+     - +0.0102
+     -
+     - 0
+     - 8,173
+     - spare_cells.rst (stopped after 46 minutes)
+   * - Revision 2.1 base, tie nets renamed (layout of b044d61): structure failed on the one
+       lockup latch
+     - c0af48c
+     - GDS and sign-off
+     - +0.2048
+     - 0
+     - +0.0101
+     -
+     - 0
+     - 8,173
+     - spare_cells.rst (stopped after 12 minutes)
+   * - Revision 2.1 base with the latch exception: SIGNOFF PASS in both variants, recorded in
+       474b87e
+     - d4503e8
+     - GDS and sign-off
+     - +0.2048; +0.2235 BIST
+     - 0
+     - +0.0101
+     - 0 edges short of tracks
+     - 0
+     - 8,173 (163.7 spare)
+     - spare_cells.rst
+   * - ECO 2 route on the base, first try: 3 M2 end-of-line violations at the spare AO21
+     - 9bd80e9
+     - ECO route
+     -
+     -
+     -
+     -
+     - 3
+     -
+     - eco2.rst
+   * - ECO 2 route with repair rounds: clean after 3 rounds, 14 nets changed, M1 to M4 only
+     - 033f174
+     - ECO route, final timing and views
+     - +0.1756 (router's final timing)
+     - 0
+     - +0.0102
+     -
+     - 0
+     - 8,173
+     - eco2.rst
