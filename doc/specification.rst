@@ -595,6 +595,8 @@ the dense step) of another. Grid points over the macro rows land in the channels
 macros this way.
 
 Revision 2.1's base holds 103 clusters, 72 on the grid and 31 dense, which are 1,648 cells.
+After the moves, no row point lies more than 14.0 um from a cluster (placement log of the
+base).
 
 Number of spares
 ----------------
