@@ -219,7 +219,38 @@ offsets plus the abutted and old worst offsets) put the worst VDD offset at (12,
 um (1.11 times). Both were run with the sign-off command (``--only power,ir``, configuration
 copies from ``scripts/bump_sources.py``, folders ``build/ir_align/A_*`` and ``B_*``):
 
-@ALIGN_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment
+     - func VDD
+     - func VSS
+     - shift VDD
+     - shift VSS
+   * - hand-off (0, 0)
+     - 1.05% (7.34 mV)
+     - 0.83% (5.81 mV)
+     - 0.97% (6.76 mV)
+     - 0.73% (5.12 mV)
+   * - A (12, 14) um
+     - 1.08% (7.58 mV)
+     - 1.04% (7.28 mV)
+     - 1.00% (7.01 mV)
+     - 0.97% (6.79 mV)
+   * - B (50, 30) um
+     - 0.95% (6.63 mV)
+     - 0.82% (5.76 mV)
+     - 0.88% (6.19 mV)
+     - 0.71% (4.95 mV)
+
+The hand-off alignment is from the base's sign-off runs; A and B ran from 09:16 to 10:11.
+Offset A is the worst found on both rails: at A the worst point of each rail is the syndrome
+macro ``u_syndrome_store.g_macro[4]`` at (34.6, 25.8) um. The model ranked VSS wrongly here:
+its VSS choice, B, gave less drop than the hand-off alignment, and A, which it put below the
+hand-off alignment for VSS (0.99 times), gave the most. The model holds only the part of the
+drop that depends on the bumps, on a uniform sheet; why it missed at A was not traced, so the
+VSS figure rests on the three offsets that were run. The worst figure,
+1.08% (VDD, decoding, offset A), lies below release 1.0's 1.50% at its worst offset.
 
 Every alignment stays under the limit of 2.4% per rail, so the integration notes' rule that
 any alignment may be used still holds for revision 2.1.
