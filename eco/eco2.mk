@@ -212,7 +212,7 @@ eco2-spares-fault: $(ECO2_FINAL).odb
 # in gate simulation and IR are sign-off's gatesim and ir checks. The bump
 # check is called directly, since FINAL set on a make call would also point
 # the base's last layout stage at the ECO's database.
-eco2-checks: eco2-views eco2-equiv eco2-compare
+eco2-checks: eco2-views eco2-equiv eco2-compare eco2-paths
 	$(ECO2_CHECK_SPARES)
 	python3 scripts/check_rev_field.py --expect 0x01 $(ECO2_NETLIST)
 	python3 scripts/check_rev_field.py --expect 0x01 $(ECO2_FINAL).v
