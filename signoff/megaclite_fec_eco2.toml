@@ -139,8 +139,8 @@ fails = "bench:run/test=apb,clear_collision"
 # The ECO's own comparisons, each on a planted bad input
 [[fault]]
 name = "eco2_nets_wrong_class"
-build = "mkdir -p build/eco2/faults && sed -E 's/^(event_block_n +[0-9+]+ +)gain/\\1lose/' eco/eco2_nets.txt > build/eco2/faults/expected.txt"
-command = "make -o build/eco2/pnr/eco2_nets.txt eco2-check-nets ECO2_EXPECTED=build/eco2/faults/expected.txt"
+build = "sed -i -E 's/^(event_block_n +[0-9+]+ +)gain/\\1lose/' eco/eco2_nets.txt"
+command = "make -o build/eco2/pnr/eco2_nets.txt eco2-check-nets"
 says = "FAIL changed nets differ"
 needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/reports/eco2_1_patch_roles.txt"]
 
@@ -149,14 +149,14 @@ name = "eco2_wiring_net_unlisted"
 build = "sed -i 1d build/eco2/pnr/eco2_nets.txt"
 command = "make -o build/eco2/pnr/eco2_nets.txt -o build/eco2/hold/done eco2-compare"
 says = "FAIL changed wiring"
-needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v", "build/pnr/9_4_eco_func.def", "build/eco2/hold/done"]
+needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v", "build/pnr/9_4_eco_func.def", "build/eco2/hold/done", "build/eco2/hold/base_func.txt", "build/eco2/hold/eco2_func.txt", "build/eco2/hold/base_shift.txt", "build/eco2/hold/eco2_shift.txt", "build/eco2/hold/base_capture.txt", "build/eco2/hold/eco2_capture.txt", "build/eco2/hold/base_bist.txt", "build/eco2/hold/eco2_bist.txt"]
 
 [[fault]]
 name = "eco2_hold_moved"
 build = "python3 scripts/eco2_compare.py shift build/eco2/hold/base_func.txt --by 2"
 command = "make -o build/eco2/pnr/eco2_nets.txt -o build/eco2/hold/done eco2-compare"
 says = "FAIL hold on unchanged paths"
-needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v", "build/pnr/9_4_eco_func.def", "build/eco2/hold/done", "build/eco2/hold/base_func.txt"]
+needs = ["build/eco2/pnr/eco2_nets.txt", "build/eco2/pnr/eco2_final.def", "build/eco2/pnr/eco2_final.v", "build/pnr/9_4_eco_func.def", "build/eco2/hold/done", "build/eco2/hold/base_func.txt", "build/eco2/hold/eco2_func.txt", "build/eco2/hold/base_shift.txt", "build/eco2/hold/eco2_shift.txt", "build/eco2/hold/base_capture.txt", "build/eco2/hold/eco2_capture.txt", "build/eco2/hold/base_bist.txt", "build/eco2/hold/eco2_bist.txt"]
 
 [[fault]]
 name = "eco2_spares_used_swapped"
