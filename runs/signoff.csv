@@ -88,3 +88,48 @@ megaclite_fec_eco1-shift,setup_slack_ns,0.1486
 megaclite_fec_eco1-shift,synth_cells,50869
 megaclite_fec_eco1-shift,timed_endpoints,77102
 megaclite_fec_eco1-shift,wire_length_um,546652
+megaclite_fec_eco2-func,bench_bist_cycles,2571
+megaclite_fec_eco2-func,bench_latency_cycles,2056
+megaclite_fec_eco2-func,bench_shift_end_ns,8299.7
+megaclite_fec_eco2-func,bench_shift_start_ns,3300.9
+megaclite_fec_eco2-func,bench_steady_end_ns,10033.2
+megaclite_fec_eco2-func,bench_steady_start_ns,2642.9
+megaclite_fec_eco2-func,bench_throughput_gbps,53.1253
+megaclite_fec_eco2-func,bench_workload_end_ns,12510.6
+megaclite_fec_eco2-func,bench_workload_start_ns,1397.9
+megaclite_fec_eco2-func,cell_area_um2,8173.02
+megaclite_fec_eco2-func,core_area_um2,35278.9
+megaclite_fec_eco2-func,die_area_um2,36279.7
+megaclite_fec_eco2-func,excepted_endpoints,1492
+megaclite_fec_eco2-func,exceptions,58
+megaclite_fec_eco2-func,hold_slack_ns,0.010062
+megaclite_fec_eco2-func,max_delays_ns,2.4547
+megaclite_fec_eco2-func,period_ns,1.2047
+megaclite_fec_eco2-func,power_mw,33.9238
+megaclite_fec_eco2-func,setup_slack_ns,0.183151
+megaclite_fec_eco2-func,standard_cell_power_mw,11.7511
+megaclite_fec_eco2-func,synth_cells,46930
+megaclite_fec_eco2-func,timed_endpoints,79083
+megaclite_fec_eco2-func,wire_length_um,539179
+megaclite_fec_eco2-shift,bench_bist_cycles,2571
+megaclite_fec_eco2-shift,bench_latency_cycles,2056
+megaclite_fec_eco2-shift,bench_shift_end_ns,8299.7
+megaclite_fec_eco2-shift,bench_shift_start_ns,3300.9
+megaclite_fec_eco2-shift,bench_steady_end_ns,10033.2
+megaclite_fec_eco2-shift,bench_steady_start_ns,2642.9
+megaclite_fec_eco2-shift,bench_throughput_gbps,53.1253
+megaclite_fec_eco2-shift,bench_workload_end_ns,12510.6
+megaclite_fec_eco2-shift,bench_workload_start_ns,1397.9
+megaclite_fec_eco2-shift,cell_area_um2,8173.02
+megaclite_fec_eco2-shift,core_area_um2,35278.9
+megaclite_fec_eco2-shift,die_area_um2,36279.7
+megaclite_fec_eco2-shift,excepted_endpoints,1492
+megaclite_fec_eco2-shift,exceptions,58
+megaclite_fec_eco2-shift,hold_slack_ns,0.010062
+megaclite_fec_eco2-shift,max_delays_ns,2.4547
+megaclite_fec_eco2-shift,period_ns,1.2047
+megaclite_fec_eco2-shift,power_mw,33.5692
+megaclite_fec_eco2-shift,setup_slack_ns,0.183151
+megaclite_fec_eco2-shift,synth_cells,46930
+megaclite_fec_eco2-shift,timed_endpoints,79083
+megaclite_fec_eco2-shift,wire_length_um,539179
