@@ -106,7 +106,7 @@ reason = "the APB pins are held idle in test modes (interface, Test port), so no
 [frozen]
 start = "build/pnr/9_4_eco_func.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M7", "V6", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "M7", "V6", "V7", "M8", "V8", "M9"]
 
 # Frozen figures, bounded from the patch before routing (runs/eco2.rst).
 # nets_rerouted is the size of the patch's net list, build/eco2/pnr/eco2_nets.txt.
