@@ -351,3 +351,46 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,173
      - eco2.rst
+   * - ECO 2 sign-off, first run: faults failed in both variants (three own faults failed
+       without the fault too, their copies lacking files); 29 other checks passed
+     - b4d5322
+     - sign-off
+     - +0.1832
+     - 0
+     - +0.0101
+     - 0 edges short of tracks
+     - 0
+     - 8,173
+     - eco2.rst
+   * - ECO 2 sign-off with the faults' needs completed: SIGNOFF PASS in both variants,
+       recorded; frozen 12 of 12, no cell added, removed, moved or resized, 14 nets rerouted
+     - 5426706
+     - sign-off
+     - +0.1832; +0.2234 BIST
+     - 0
+     - +0.0101
+     - 0 edges short of tracks
+     - 0
+     - 8,173
+     - eco2.rst
+   * - Bump alignment runs of revision 2.1's base, offsets (12, 14) and (50, 30) um, both
+       workloads
+     - d4503e8
+     - sign-off power and ir
+     -
+     -
+     -
+     -
+     -
+     -
+     - spare_cells.rst (worst 1.08%, VDD, decoding)
+   * - CI in a fresh clone with an empty HOME
+     - 5426706
+     - placement and early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 steps passed in 26 minutes

@@ -9,8 +9,9 @@ counter rule), and the metal revision in ``ID`` bits 7:0 becomes 1, so ``ID`` re
 applied to copies in ``build/eco2/src``. The layout starts from the base's routed database
 ``build/pnr/9_4_eco_func`` and adds, removes, moves and resizes no cell.
 
-All figures below are from the working build of commit @ECO_COMMIT@ (the base layout of
-08:10, the ECO stages of 08:25 to 09:10, sign-off @ECO_SIGNOFF_TIME@).
+All figures below are from the working build: the base layout of commit b044d61 (08:10), the
+ECO stages of 08:25 to 09:00 (route stage of 033f174), and sign-off of commit 5426706 from
+10:38 to 11:26, recorded in fc177a9.
 
 The patch
 =========
@@ -139,9 +140,8 @@ track over A2, and the stage ended clean:
 Layers changed
 ==============
 
-Only M1 to M4 and V1 to V3 changed; M1 changed only in via landing pads. M5, M6, M7, M8, M9
-and V4 to V8 are unchanged, which the route stage's compare and sign-off's frozen check both
-read. A metal-only tapeout of ECO 2 needs new masks for M1, V1, M2, V2, M3, V3 and M4, seven
+Only M1 to M4 and V1 to V3 changed; M1 changed only in via landing pads. M5 to M9 and V4 to
+V8 are unchanged, which the route stage's compare and sign-off's frozen check both read. A metal-only tapeout of ECO 2 needs new masks for M1, V1, M2, V2, M3, V3 and M4, seven
 layers, and reuses every base layer and every mask from V4 up.
 
 Timing
@@ -169,9 +169,10 @@ Setup at SS and hold at FF of the worst path through the changed nets, from
      - +220.9 ps
      - +42.5 ps
 
-The func figure is the block's worst path, which starts at the ``event_block`` flop: its QN
-now also drives the AO21, and its path to the counters' upper halves lost 22 ps (197.9 ps
-on the base). No hold buffer was needed.
+These are the router's final timing. The func figure is the block's worst path, which starts
+at the ``event_block`` flop: its QN now also drives the AO21, and its path to the counters'
+upper halves lost 22 ps (197.9 ps on the base). Sign-off reads the same path at +183.2 ps
+(+204.8 ps on the base). No hold buffer was needed.
 
 Hold at FF on the unchanged endpoints, those outside the fan-out of the changed nets, was
 compared with the base's in every mode (``make eco2-compare``, about 19,000 endpoints a
@@ -186,12 +187,63 @@ gains. The clock arrivals at these flops moved by under 0.01 ps.
 Sign-off
 ========
 
-@ECO_SIGNOFF@
+Both variants gave ``SIGNOFF PASS`` on commit 5426706 (``megaclite_fec_eco2-func`` and
+``-shift``, 30 checks each, run with ``--record``). The configuration names the ECO's
+patched design, the resynthesized ECO netlist as ``files.synth`` and the final DEF, and
+freezes the ports, pins, pin order, outline, base layers and clock tree against the base's
+routed DEF:
+
+::
+
+    PASS  frozen       12 of 12 items passed      (ports, pins, pin_order, outline, base_layers,
+                                                   clock_tree, M7, V6, V7, M8, V8, M9: 0 changes)
+    PASS  goals        cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (each at most 0),
+                       nets_rerouted 14 (at most 14), standard_cell_power_mw 11.751 (at most 15.4)
+    PASS  faults       5 of 5: eco2_nets_wrong_class, eco2_spares_used_swapped,
+                       eco2_wiring_net_unlisted, eco2_hold_moved, eco2_base_rtl
+    PASS  mutants      27 of 30 and 17 of 20 caught
+    PASS  gatesim      24 of 24 (every bench run, memory BIST with its four faults included,
+                       on the synthesized and the routed netlist)
+    PASS  ir           func 1.048% VDD, 0.830% VSS; shift 0.966% VDD, 0.732% VSS
+
+Setup at SS in sign-off is +183.2 ps (func), +255.1 (shift), +228.5 (capture) and +223.4
+(BIST), and hold at FF +10.1 ps in every mode, as on the base. Power is that of the base
+(33.92 mW decoding, standard cells 11.75 mW). The bench's ``apb,clear_collision`` run, which
+reads ``LAST_STATUS`` and ``ID`` after the ``CLEAR`` trials, fails on the base RTL
+(``eco2_base_rtl``). After the route showed no change above M4, M5, M6, V4 and V5 were added
+to the frozen layers, and the frozen check alone on the same build passed 16 of 16 items
+(11:28).
+
+The first sign-off run of ECO 2 (commit b4d5322, 09:36 to 10:31) passed 29 checks in each
+variant and failed the faults check: three of the ECO's own faults failed without the fault
+as well, because the fault runs' copies lacked the files that the commands read. Their
+``needs`` were completed and the faults check alone passed 5 of 5 (10:38) before the run
+above.
 
 Own checks on ECO 2's database
 ==============================
 
-@ECO_CHECKS@
+``make eco2-checks`` on ECO 2's final database (09:11 to 09:31, after the change of the hold
+comparison described above; ``eco2-paths`` ran on its own at 09:17) passed every step:
+
+::
+
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+    PASS changed wiring: the 14 nets of the patch and no other
+    PASS hold on unchanged paths: none worse than the base's by more than 1.0 ps, worst slack of each mode within 1.0 ps
+    PASS used spares: all 4 spares of eco2_spares_used.txt joined, no input on a tie net
+    PASS spare cells
+    PASS revision field: value 0x01          (resynthesized ECO netlist and ECO 2's routed netlist)
+    PASS bump groups eco2_final.def: no group above 30% in the 14 bump areas with 300 flops or more
+    scan shift passed: 32 chains, 340 shifts per group, longest chain 276 flops
+    four-state check passed: control outputs known and at their interface values in every reset sequence
+    abstract checks passed: megaclite_fec.lef against 9_4_eco_func.def
+    TIMING MODEL PASS: 12388 figures in 8 models within 3 ps of the block's own timing (worst difference 2.79 ps)
+
+The hold comparison also printed the line ``MISS per-endpoint equality: 8 endpoint slacks
+larger than the base's by more than 1.0 ps``. ECO 2's hand-off views (GDS, abstract, netlist,
+SPEF, SDC, pin order and the eight Liberty models) are built in ``build/eco2/pnr/handoff`` by
+``make eco2-handoff``.
 
 What failed on the way
 ======================
