@@ -86,7 +86,7 @@ eco2-check-nets: $(ECO2_NETS)
 # session reads the result back, checks it over the whole block and compares
 # it with the start DEF.
 $(ECO2_PNR)/eco2_2_route.def: $(call content,eco2_2_route,flow/eco2_2_route.tcl flow/eco2_2_check.tcl scripts/eco2_splice.py) \
-		$(ECO2_PNR)/eco2_1_patch.def $(ECO2_NETS) $(ECO2_START).def
+		$(ECO2_PNR)/eco2_1_patch.def $(ECO2_NETS) $(ECO2_START).odb
 	ECO2_DIR=$(ECO2_PNR) $(PNR_EXE) -exit flow/eco2_2_route.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_2_route.log
 	ECO2_DIR=$(ECO2_PNR) ECO2_START_DEF=$(ECO2_START).def \
 	  $(PNR_EXE) -exit flow/eco2_2_check.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_2_check.log
