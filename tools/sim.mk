@@ -35,3 +35,7 @@ four-state:
 # Decode core unit testbench; the file list and the plusargs are appended
 UNIT_ENGINES ?= $(ENGINES)
 UNIT_SIMULATOR = $(SIM_EXE) sim --top fec_decode_core_tb -G ENGINES=$(UNIT_ENGINES) $(SIM_OPTIONS) -f
+
+# Periphery and data path unit testbenches; the file list and any plusargs are appended
+UNIT_PERIPHERY_SIMULATOR = $(SIM_EXE) sim --top fec_periphery_tb $(SIM_OPTIONS) -f
+UNIT_DATA_PATH_SIMULATOR = $(SIM_EXE) sim --top fec_data_path_tb $(SIM_OPTIONS) -f
