@@ -336,5 +336,25 @@ unit-decode-core:
 	python3 scripts/decode_core_bench.py --out $(UNIT_DIR) --rtl-dir $(UNIT_RTL_DIR) \
 	  --engines $(UNIT_ENGINES) --timeout $(UNIT_TIMEOUT) --simulator '$(UNIT_SIMULATOR)'
 
+# Unit testbenches of the periphery (clock root, resets, registers, memory
+# wrappers and BIST) and of the data path. Each passes on a clean exit with its
+# own pass line. UNIT_RTL_DIR applies here too, and UNIT_PLUSARGS reaches the
+# testbench.
+.PHONY: unit-periphery unit-data-path
+UNIT_BENCH_TIMEOUT ?= 600
+UNIT_PERIPHERY_BENCH ?= tb/unit/fec_periphery_tb.sv
+UNIT_DATA_PATH_BENCH ?= tb/unit/fec_data_path_tb.sv
+UNIT_PLUSARGS ?=
+
+unit-periphery:
+	python3 scripts/unit_bench.py --out $(BUILD)/unit/periphery --rtl-dir $(UNIT_RTL_DIR) \
+	  --bench $(UNIT_PERIPHERY_BENCH) --pass 'PERIPHERY PASS' --timeout $(UNIT_BENCH_TIMEOUT) \
+	  --simulator '$(UNIT_PERIPHERY_SIMULATOR)' $(UNIT_PLUSARGS)
+
+unit-data-path:
+	python3 scripts/unit_bench.py --out $(BUILD)/unit/data_path --rtl-dir $(UNIT_RTL_DIR) \
+	  --bench $(UNIT_DATA_PATH_BENCH) --pass 'PASS: ' --timeout $(UNIT_BENCH_TIMEOUT) \
+	  --simulator '$(UNIT_DATA_PATH_SIMULATOR)' $(UNIT_PLUSARGS)
+
 # ECO 2 on the base of revision 2.1
 include eco/eco2.mk
