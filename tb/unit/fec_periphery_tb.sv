@@ -499,6 +499,77 @@ module fec_periphery_tb;
     expect_read(ADDR_LAST_STATUS, {12'd1, 20'd0}, "LAST_STATUS kept by CLEAR");
   endtask
 
+  // Back-to-back block events, one a core cycle. Every 2,048th block succeeds,
+  // and each carries a flip count that steps by 37 and an input error.
+  int     long_events;
+  longint long_flips;
+  int     long_failed;
+  logic [31:0] long_status;
+
+  task automatic send_long_events(input int count);
+    for (int i = 0; i < count; i++) begin
+      long_status = {12'((long_events * 37) % 4096), 8'd0, 11'd0, 1'((long_events % 2048) == 5)};
+      @(negedge clk);
+      block_done = 1'b1;
+      block_status = long_status;
+      input_error = 1'b1;
+      long_flips += 64'(long_status[31:20]);
+      long_failed += (long_status[0] ? 0 : 1);
+      long_events++;
+    end
+    @(negedge clk);
+    block_done = 1'b0;
+    block_status = '0;
+    input_error = 1'b0;
+  endtask
+
+  task automatic expect_long_counts(input string when);
+    logic [31:0] blocks;
+    logic [31:0] failed;
+    apb_read(ADDR_BLOCKS, blocks, error);
+    check(!error && blocks == long_events, $sformatf("BLOCKS %s: read %h, expected %h", when, blocks, long_events));
+    apb_read(ADDR_FAILED, failed, error);
+    check(!error && failed == long_failed, $sformatf("FAILED %s: read %h, expected %h", when, failed, long_failed));
+    expect_read(ADDR_FLIPS, long_flips[31:0], $sformatf("FLIPS %s", when));
+    expect_read(ADDR_INPUT_ERRORS, long_events, $sformatf("INPUT_ERRORS %s", when));
+    expect_read(ADDR_LAST_STATUS, long_status, $sformatf("LAST_STATUS %s", when));
+    $display("BLOCKS %0d (%h), FAILED %0d (%h) %s", blocks, blocks, failed, failed, when);
+  endtask
+
+  // BLOCKS and FAILED past 16,384, where bit 14 sets
+  task automatic test_long_counts();
+    apb_write(ADDR_CLEAR, 32'h1, error);
+    check(!error, "CLEAR write error");
+    long_events = 0;
+    long_flips = 0;
+    long_failed = 0;
+
+    send_long_events(16383);
+    expect_long_counts("at 16,383 blocks");
+    check(long_events == 32'h3FFF, "long count test lost its first stop");
+
+    send_long_events(1);
+    expect_long_counts("at 16,384 blocks");
+
+    send_long_events(16);
+    expect_long_counts("at 16,400 blocks");
+    check(long_events == 32'h4010 && long_failed == 32'h4007, "long count test lost its last stop");
+
+    // CLEAR takes bit 14 down with the rest, and counting starts again from 0
+    apb_write(ADDR_CLEAR, 32'h1, error);
+    check(!error, "CLEAR write error");
+    expect_read(ADDR_BLOCKS, 32'd0, "BLOCKS after CLEAR at 16,400");
+    expect_read(ADDR_FAILED, 32'd0, "FAILED after CLEAR at 16,400");
+    expect_read(ADDR_FLIPS, 32'd0, "FLIPS after CLEAR at 16,400");
+    expect_read(ADDR_INPUT_ERRORS, 32'd0, "INPUT_ERRORS after CLEAR at 16,400");
+    expect_read(ADDR_LAST_STATUS, long_status, "LAST_STATUS kept by CLEAR at 16,400");
+    send_block({12'd6, 20'd0});
+    expect_read(ADDR_BLOCKS, 32'd1, "BLOCKS of one block after CLEAR");
+    expect_read(ADDR_FAILED, 32'd1, "FAILED of one block after CLEAR");
+    expect_read(ADDR_FLIPS, 32'd6, "FLIPS of one block after CLEAR");
+    expect_read(ADDR_LAST_STATUS, {12'd6, 20'd0}, "LAST_STATUS of one block after CLEAR");
+  endtask
+
   task automatic test_flips_saturation();
     // 1,048,833 blocks of 4,095 flips pass 2^32 - 1
     apb_write(ADDR_CLEAR, 32'h1, error);
@@ -887,6 +958,7 @@ module fec_periphery_tb;
       test_config();
       test_errors();
       test_counters();
+      test_long_counts();
       test_core_reset();
       test_apb_reset(1);
       test_apb_reset(2);
