@@ -312,7 +312,8 @@ signoff-shift: views
 
 # Revision 2.1's base first, then ECO 2 on its routed database
 signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-spares check-handoff \
-	check-timing-model scan-sim four-state four-state-routed unit-decode-core check-rev-field-routed \
+	check-timing-model scan-sim four-state four-state-routed unit-decode-core unit-periphery unit-data-path \
+	check-rev-field-routed \
 	signoff-eco2-func signoff-eco2-shift eco2-checks
 
 # The revision field on the synthesized and the routed netlist
