@@ -16,15 +16,16 @@ has to provide around the block.
 Changes in release 2.1
 ======================
 
-Release 2.1 holds two layouts of revision 2.1: the base, which carries 1,648 spare cells in
-its base layers and a metal revision field in ``ID`` bits 7:0, and ECO 2, made on the base's
-routed database with metal and vias alone (*Megaclite-FEC decoder slice*, Spare cells and
-Metal-only changes). For the chip both keep release 2.0's outline, pins, pin order, layers,
-M7 bands, power grid and bump alignment rule. The hand-off views are new for each: GDS,
-abstract (same pins and band openings), netlist, parasitics, constraints and timing models.
-The clock still reaches the registers at a mean of about 414 ps at SS and 229 ps at FF. In
-sustained decoding a copy draws 33.9 mW and in scan shift 33.6 mW, and the static drop stays
-under 1.1% on each rail at every bump alignment that was tried.
+Release 2.1 (commit b240413) holds two layouts of revision 2.1: the base, which carries
+1,648 spare cells in its base layers and a metal revision field in ``ID`` bits 7:0, and ECO
+2, made on the base's routed database with metal and vias alone (*Megaclite-FEC decoder
+slice*, Spare cells and Metal-only changes). For the chip both keep release 2.0's outline,
+pins, pin order, layers, M7 bands, power grid and bump alignment rule. The hand-off views
+are new for each: GDS, abstract (same pins and band openings), netlist, parasitics,
+constraints and timing models. The clock still reaches the registers at a mean of about 414
+ps at SS and 229 ps at FF. In sustained decoding a copy draws 33.9 mW and in scan shift 33.6
+mW, and the static drop stays under 1.1% on each rail at every bump alignment that was
+tried.
 
 ``ID`` reads 0x4D46_0100 on the base and 0x4D46_0101 on ECO 2, so software can tell the two
 apart. ECO 2 also changes what a ``CLEAR`` does to ``LAST_STATUS`` (*Megaclite-FEC

@@ -394,3 +394,15 @@ beside this file give the cause and fix of the runs that changed the design.
      -
      -
      - 12 of 12 steps passed in 26 minutes
+   * - Release 2.1 from a clean clone, ``make -j2 signoff SIGNOFF_OPTIONS=--release``: SIGNOFF
+       PASS for the base and ECO 2 in both variants, every own check passed, every figure
+       equal to the recorded one; lock compared in a second clone
+     - b240413
+     - GDS and sign-off, base and ECO 2
+     - +0.2048 base, +0.1832 ECO 2 (func); BIST +0.2235 and +0.2234
+     - 0
+     - +0.0101
+     - 0 edges short of tracks
+     - 0
+     - 8,173 (163.7 spare)
+     - release_2_1.rst (124 minutes)
