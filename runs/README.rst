@@ -406,3 +406,13 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,173 (163.7 spare)
      - release_2_1.rst (124 minutes)
+   * - CI in a fresh clone with an empty HOME, with the periphery and data path unit benches
+     - c1950f2
+     - placement and early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14 of 14 steps passed in 17 minutes
