@@ -6,10 +6,37 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Speed grades
+# The 830.08 MHz grade builds in build/. GRADE=1ghz builds the 1 GHz grade in
+# build/1ghz from the same RTL and scripts, with its own functional
+# constraints, sign-off configuration and bounds of the checks below. The
+# test modes' constraints are shared.
+GRADE ?=
+ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+FUNC_SDC := constraints/func_1ghz.sdc
+SIGNOFF_CONFIG := signoff/megaclite_fec_1ghz.toml
+SIGNOFF_NAME := megaclite_fec_1ghz
+IMPLEMENTATION_OPTIONS := --slvt-max 10
+EVENT_PATHS_MIN_PS := 75
+else ifeq ($(GRADE),)
 BUILD := build
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/megaclite_fec.toml
+SIGNOFF_NAME := megaclite_fec
+IMPLEMENTATION_OPTIONS :=
+EVENT_PATHS_MIN_PS := 0
+else
+$(error GRADE=$(GRADE) is not a grade; leave it empty or give 1ghz)
+endif
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+
 PNR ?= $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/megaclite_fec.v
-SDC_FILE ?= constraints/func.sdc
+SDC_FILE ?= $(FUNC_SDC)
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_SDC ?= $(FUNC_SDC)
 
 # Content stamps
 # A stage depends on a stamp of its scripts and constraints, which is rewritten
@@ -110,9 +137,10 @@ MODES := func shift capture bist
 
 timing: $(PNR)/timing.done
 
-$(PNR)/timing.done: $(call content,timing,flow/final_timing.tcl flow/stage.tcl flow/spare_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb
+$(PNR)/timing.done: $(call content,timing,flow/final_timing.tcl flow/stage.tcl flow/spare_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))) $(FINAL).odb
 	for mode in $(MODES); do \
-	  SDC_FILE=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_INPUT=$(FINAL).odb \
+	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=constraints/$$mode.sdc; \
+	  SDC_FILE=$$sdc TIMING_MODE=$$mode TIMING_INPUT=$(FINAL).odb \
 	    $(PNR_EXE) -exit flow/final_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
 	done
 	touch $@
@@ -137,20 +165,21 @@ $(GDS): $(call content,gds,flow/stream.py) $(FINAL).odb
 # Cells by unit and scan flops by shift group are drawn from the final DEF,
 # with the wires of the routed block beside them.
 .PHONY: pictures
-PICTURES := doc/layout.png doc/layout_groups.png doc/layout_routed.png
+PICTURE_STEM := doc/layout$(if $(GRADE),_$(GRADE))
+PICTURES := $(PICTURE_STEM).png $(PICTURE_STEM)_groups.png $(PICTURE_STEM)_routed.png
 PICTURE_WIDTH := 720
 
 pictures: $(PICTURES)
 
-doc/layout.png: $(call content,layout_units,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
+$(PICTURE_STEM).png: $(call content,layout_units,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
 	python3 scripts/draw_layout.py $(FINAL).def $@ --colour-by unit --width $(PICTURE_WIDTH) \
 	  2>&1 | tee $(LOGS)/picture_units.log
 
-doc/layout_groups.png: $(call content,layout_groups,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
+$(PICTURE_STEM)_groups.png: $(call content,layout_groups,scripts/draw_layout.py scripts/check_floorplan.py) $(FINAL).odb
 	python3 scripts/draw_layout.py $(FINAL).def $@ --colour-by group --width $(PICTURE_WIDTH) \
 	  2>&1 | tee $(LOGS)/picture_groups.log
 
-doc/layout_routed.png: $(call content,layout_routed,flow/picture.tcl) $(FINAL).odb
+$(PICTURE_STEM)_routed.png: $(call content,layout_routed,flow/picture.tcl) $(FINAL).odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def IMAGE_FILE=$@ IMAGE_WIDTH=1200 \
 	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_routed.log
 
@@ -165,23 +194,21 @@ $(PNR)/megaclite_fec_place.png: $(call content,megaclite_fec_place,scripts/draw_
 # the report names instances that it does not have.
 .PHONY: ir-maps
 SIGNOFF_RUNS ?= build/signoff
-IR_MAPS := $(foreach variant,func shift,doc/ir/$(variant)_vdd.png doc/ir/$(variant)_vss.png)
-IR_MAP = python3 scripts/ir_map.py --limits signoff/megaclite_fec.limits.toml --sources signoff/megaclite_fec.toml \
+IR_STEM := doc/ir/$(if $(GRADE),$(GRADE)_)
+IR_MAPS := $(foreach variant,func shift,$(IR_STEM)$(variant)_vdd.png $(IR_STEM)$(variant)_vss.png)
+IR_MAP = python3 scripts/ir_map.py --limits signoff/$(SIGNOFF_NAME).limits.toml --sources $(SIGNOFF_CONFIG) \
 	--def $(FINAL).def
+IR_TITLE_func := decoding at 4e-3 (func)
+IR_TITLE_shift := scan shift (shift)
+IR_GRADE := $(if $(GRADE),$(GRADE) grade, )
 
 ir-maps: $(IR_MAPS)
 
-doc/ir/func_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-func/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
-	$(IR_MAP) $< $@ --title "VDD drop, decoding at 4e-3 (func)"
+$(IR_STEM)%_vdd.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VDD drop,$(if $(GRADE), $(IR_GRADE),) $(IR_TITLE_$*)"
 
-doc/ir/func_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-func/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
-	$(IR_MAP) $< $@ --title "VSS drop, decoding at 4e-3 (func)"
-
-doc/ir/shift_vdd.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
-	$(IR_MAP) $< $@ --title "VDD drop, scan shift (shift)"
-
-doc/ir/shift_vss.png: $(SIGNOFF_RUNS)/megaclite_fec-shift/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
-	$(IR_MAP) $< $@ --title "VSS drop, scan shift (shift)"
+$(IR_STEM)%_vss.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+	$(IR_MAP) $< $@ --title "VSS drop,$(if $(GRADE), $(IR_GRADE),) $(IR_TITLE_$*)"
 
 # Shift group flop counts on the synthesized netlist
 .PHONY: check-synth-groups
@@ -235,8 +262,8 @@ $(HANDOFF_SPEF) &: $(call content,handoff_spef,flow/handoff_spef.tcl) $(FINAL).o
 
 # Constraints of each mode, written behind the built tree
 $(HANDOFF)/megaclite_fec_%.sdc: $(call content,handoff_sdc,flow/handoff_sdc.tcl flow/setup.tcl \
-		$(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) $(FINAL).odb $(HANDOFF)/megaclite_fec_ss.spef
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* SDC_FILE=constraints/$*.sdc \
+		$(foreach mode,$(MODES),$(call mode_sdc,$(mode)))) $(FINAL).odb $(HANDOFF)/megaclite_fec_ss.spef
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* SDC_FILE=$(call mode_sdc,$*) \
 	  $(PNR_EXE) -exit flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
 
 $(HANDOFF)/megaclite_fec.gds: $(GDS)
@@ -256,9 +283,10 @@ MODEL_LIBS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(
 MODEL_WORK := $(PNR)/timing_model
 
 $(HANDOFF)/megaclite_fec_%.lib: $(call content,timing_model,flow/timing_model.tcl \
-		$(addprefix constraints/,$(addsuffix .sdc,$(MODEL_MODES)))) $(FINAL).odb $(HANDOFF_SPEF)
+		$(foreach mode,$(MODEL_MODES),$(call mode_sdc,$(mode)))) $(FINAL).odb $(HANDOFF_SPEF)
 	@mkdir -p $(HANDOFF) $(LOGS)
 	MODEL_MODE=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) MODEL_INPUT=$(FINAL).odb \
+	  MODEL_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) \
 	  MODEL_SPEF=$(HANDOFF)/megaclite_fec_$(word 2,$(subst _, ,$*)).spef MODEL_FILE=$@ MODEL_WORK=$(MODEL_WORK) $(PNR_EXE) -exit flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 
 handoff-views: $(MODEL_LIBS)
@@ -267,13 +295,42 @@ handoff-views: $(MODEL_LIBS)
 .PHONY: check-timing-model
 check-timing-model: $(MODEL_LIBS)
 	python3 scripts/check_timing_model.py --models $(HANDOFF) --odb $(FINAL).odb --spef $(HANDOFF) --work $(MODEL_WORK)/check \
+	  --sdc func=$(FUNC_SDC) \
 	  --modes $(MODEL_MODES) --corners $(MODEL_CORNERS) --pnr-exe $(PNR_EXE) --threads $(THREADS)
 
 # Targets that the sign-off command does not measure, on the routed design
 .PHONY: check-implementation
 check-implementation: $(PNR)/timing.done
 	python3 scripts/check_implementation.py --routed $(FINAL).def --stitched $(PNR)/4_stitch.def \
-	  --clock-report $(LOGS)/timing_shift.log
+	  --clock-report $(LOGS)/timing_shift.log $(IMPLEMENTATION_OPTIONS)
+
+# Setup of the paths from event_block into the counter and status banks,
+# which a metal ECO lengthens without a way to resize their cells
+.PHONY: event-paths
+event-paths: $(PNR)/event_paths.txt
+	python3 scripts/check_event_paths.py $< --min-ps $(EVENT_PATHS_MIN_PS)
+
+$(PNR)/event_paths.txt: $(call content,event_paths,flow/event_paths.tcl $(FUNC_SDC)) $(FINAL).odb
+	RESULTS_DIR=$(PNR)/event_paths REPORTS_DIR=$(PNR)/event_paths PATHS_INPUT=$(FINAL).odb PATHS_FILE=$@ \
+	  $(PNR_EXE) -exit flow/event_paths.tcl 2>&1 | tee $(LOGS)/event_paths.log
+
+# Setup endpoints under a slack threshold with their kind, start and logic
+# depth, on the placed or the routed database. SDC_FILE=constraints/func_1ghz.sdc
+# times the 830.08 MHz grade's layout at the 1 GHz grade's clock.
+.PHONY: path-list
+PATHS_STAGE ?= routed
+PATHS_DB ?= $(if $(filter placed,$(PATHS_STAGE)),$(PNR)/5_place.odb,$(FINAL).odb)
+PATHS_SLACK ?= 50
+PATHS_OUT ?= $(PNR)/paths_$(PATHS_STAGE)
+PATHS_TITLE ?= Setup endpoints under $(PATHS_SLACK) ps, $(PATHS_STAGE), $(notdir $(SDC_FILE))
+
+path-list: $(PATHS_DB)
+	@mkdir -p $(PATHS_OUT)
+	RESULTS_DIR=$(PATHS_OUT) REPORTS_DIR=$(PATHS_OUT) PATHS_INPUT=$(PATHS_DB) PATHS_STAGE=$(PATHS_STAGE) \
+	  PATHS_SLACK=$(PATHS_SLACK) PATHS_FILE=$(PATHS_OUT)/paths.tsv \
+	  $(PNR_EXE) -exit flow/path_list.tcl > $(PATHS_OUT)/path_list.log 2>&1 || { tail -5 $(PATHS_OUT)/path_list.log; exit 1; }
+	python3 scripts/path_list.py $(PATHS_OUT)/paths.tsv --kinds $(PATHS_OUT)/paths_kinds.tsv \
+	  --title '$(PATHS_TITLE)' --output $(PATHS_OUT)/summary.rst
 
 # Spare cells of the final layout: counts, and none joined to the function
 .PHONY: check-spares
@@ -305,16 +362,29 @@ views: $(NETLIST) $(FINAL).odb $(GDS) $(KIT_LIBS) handoff-views
 SIGNOFF_OPTIONS ?=
 
 signoff-func: views
-	signoff run signoff/megaclite_fec.toml -D variant=func -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=func -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 signoff-shift: views
-	signoff run signoff/megaclite_fec.toml -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=shift -j $(THREADS) $(SIGNOFF_OPTIONS)
 
-# Revision 2.1's base first, then ECO 2 on its routed database
-signoff: signoff-func signoff-shift check check-bumps-routed check-implementation check-spares check-handoff \
-	check-timing-model scan-sim four-state four-state-routed unit-decode-core unit-periphery unit-data-path \
-	check-rev-field-routed \
-	signoff-eco2-func signoff-eco2-shift eco2-checks
+# Revision 2.1's base first, then ECO 2 on its routed database, and the
+# 1 GHz grade in its own build folder
+LAYOUT_CHECKS := signoff-func signoff-shift check check-bumps-routed check-implementation check-spares \
+	check-handoff check-timing-model scan-sim four-state-routed check-rev-field-routed
+
+signoff: $(LAYOUT_CHECKS) four-state unit-decode-core unit-periphery unit-data-path \
+	signoff-eco2-func signoff-eco2-shift eco2-checks signoff-1ghz
+
+# The 1 GHz grade: the layout checks of the base, and a trial of ECO 2's
+# patch and route stages on its routed database with the timing of the
+# changed paths
+.PHONY: signoff-1ghz grade-checks eco2-trial
+signoff-1ghz:
+	+$(MAKE) --no-print-directory GRADE=1ghz grade-checks
+
+grade-checks: $(LAYOUT_CHECKS) event-paths eco2-trial
+
+eco2-trial: eco2-paths
 
 # The revision field on the synthesized and the routed netlist
 .PHONY: check-rev-field-routed

@@ -149,12 +149,13 @@ eco2-compare: $(ECO2_HOLD)/done
 	python3 scripts/eco2_compare.py hold --netlist $(ECO2_FINAL).v --nets $(ECO2_NETS) --lef $(LEF_FILES) \
 	  $(foreach mode,$(ECO2_HOLD_MODES),--base $(ECO2_HOLD)/base_$(mode).txt --eco $(ECO2_HOLD)/eco2_$(mode).txt)
 
-$(ECO2_HOLD)/done: $(call content,eco2_hold,flow/eco2_hold.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) \
+$(ECO2_HOLD)/done: $(call content,eco2_hold,flow/eco2_hold.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))) \
 		$(ECO2_START).odb $(ECO2_FINAL).odb
 	@mkdir -p $(ECO2_HOLD)
 	for mode in $(ECO2_HOLD_MODES); do \
 	  for side in base:$(ECO2_START).odb eco2:$(ECO2_FINAL).odb; do \
-	    $(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) SDC_FILE=constraints/$$mode.sdc HOLD_INPUT=$${side#*:} \
+	    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=constraints/$$mode.sdc; \
+	    $(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) SDC_FILE=$$sdc HOLD_INPUT=$${side#*:} \
 	      HOLD_FILE=$(ECO2_HOLD)/$${side%%:*}_$$mode.txt \
 	      $(PNR_EXE) -exit flow/eco2_hold.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_hold_$${side%%:*}_$$mode.log || exit 1; \
 	  done; \
@@ -165,11 +166,12 @@ $(ECO2_HOLD)/done: $(call content,eco2_hold,flow/eco2_hold.tcl $(addprefix const
 .PHONY: eco2-paths
 eco2-paths: $(ECO2_HOLD)/paths.txt
 
-$(ECO2_HOLD)/paths.txt: $(call content,eco2_paths,flow/eco2_paths.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))) \
+$(ECO2_HOLD)/paths.txt: $(call content,eco2_paths,flow/eco2_paths.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode)))) \
 		$(ECO2_FINAL).odb $(ECO2_NETS)
 	@mkdir -p $(ECO2_HOLD)
 	for mode in $(MODES); do \
-	  $(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) SDC_FILE=constraints/$$mode.sdc PATHS_INPUT=$(ECO2_FINAL).odb \
+	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=constraints/$$mode.sdc; \
+	  $(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) SDC_FILE=$$sdc PATHS_INPUT=$(ECO2_FINAL).odb \
 	    PATHS_NETS=$(ECO2_NETS) PATHS_MODE=$$mode PATHS_FILE=$(ECO2_HOLD)/paths_$$mode.txt \
 	    $(PNR_EXE) -exit flow/eco2_paths.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_paths_$$mode.log || exit 1; \
 	done

@@ -32,7 +32,7 @@ read_spef $::env(MODEL_SPEF)
 set work_dir $::env(MODEL_WORK)
 file mkdir $work_dir
 set sdc_copy $work_dir/${mode}_$corner.sdc
-set source [open constraints/$mode.sdc]
+set source [open $::env(MODEL_SDC)]
 set copy [open $sdc_copy w]
 while {[gets $source line] >= 0} {
   if {![string match "set_driving_cell*" $line]} {

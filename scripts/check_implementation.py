@@ -413,7 +413,7 @@ def spare_cells(design):
     return {name: c["master"] for name, c in design.components.items() if name.startswith(SPARE_PREFIX)}
 
 
-def check_flavours(checks, design, masters):
+def check_flavours(checks, design, masters, slvt_max):
     cells = standard_cells(design, masters)
     counts = defaultdict(int)
     for master in cells.values():
@@ -421,8 +421,8 @@ def check_flavours(checks, design, masters):
         counts[found.group(1) if found else "other"] += 1
     total = sum(counts.values())
     share = 100.0 * counts["SL"] / total if total else 100.0
-    checks.result("SLVT share", total > 0 and share <= SLVT_SHARE_MAX,
-                  f"{counts['SL']} of {total} cells are SLVT, {share:.2f}% (at most {SLVT_SHARE_MAX:.0f}%); "
+    checks.result("SLVT share", total > 0 and share <= slvt_max,
+                  f"{counts['SL']} of {total} cells are SLVT, {share:.2f}% (at most {slvt_max:g}%); "
                   f"RVT {counts['R']}, LVT {counts['L']}; {len(spare_cells(design))} spare cells apart")
 
 
@@ -658,6 +658,8 @@ def main():
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--hold-prefix", default="hold",
                         help="instance name prefix of the buffers that hold repair inserts")
+    parser.add_argument("--slvt-max", type=float, default=SLVT_SHARE_MAX,
+                        help="largest share of SLVT cells in percent (%(default)s)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "lef"))
     args = parser.parse_args()
 
@@ -684,7 +686,7 @@ def main():
     checks = Checks()
     routed = RoutedDef(args.routed, lef_vias, layer_widths)
     stitched = RoutedDef(args.stitched, lef_vias, layer_widths)
-    check_flavours(checks, routed, masters)
+    check_flavours(checks, routed, masters, args.slvt_max)
     check_hold_buffers(checks, routed, masters, args.hold_prefix)
     check_utilization(checks, stitched, routed, masters)
     check_groups(checks, routed, masters)

@@ -206,6 +206,15 @@ def chip_derates(sdc):
 
 # Block
 
+def mode_sdc(args, mode):
+    """The SDC of a mode: a --sdc entry, else MODE.sdc in the constraints folder."""
+    for entry in args.sdc:
+        name, _, path = entry.partition("=")
+        if name == mode and path:
+            return Path(path)
+    return Path(args.constraints) / f"{mode}.sdc"
+
+
 def block_figures(args, mode, corner):
     """{(port, kind, clock port, clock edge, data edge, point): (ps, path)} from a timing session of the routed block."""
     work = Path(args.work)
@@ -214,7 +223,7 @@ def block_figures(args, mode, corner):
     table = work / f"{mode}_{corner}.tsv"
     table.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_MODE=mode, CHECK_CORNER=corner, CHECK_WORK=str(work),
-                       CHECK_INPUT=args.odb, CHECK_SPEF=str(Path(args.spef) / f"megaclite_fec_{corner}.spef"),
+                       CHECK_INPUT=args.odb, CHECK_SDC=str(mode_sdc(args, mode)), CHECK_SPEF=str(Path(args.spef) / f"megaclite_fec_{corner}.spef"),
                        PLATFORM_DIR=args.platform, THREADS=str(args.threads),
                        CHECK_POINTS=" ".join(str(value) for point in POINTS for value in point))
     command = [args.pnr_exe, "-no_splash", "-exit", str(HERE / "check_timing_model.tcl")]
@@ -329,7 +338,7 @@ def port_group(port, kind):
 
 def compare(args, mode, corner, path, report):
     model = Model(path)
-    derates = chip_derates(Path(args.constraints) / f"{mode}.sdc")
+    derates = chip_derates(mode_sdc(args, mode))
     block, ports = block_figures(args, mode, corner)
     worst = {}
     for key, (value, where) in sorted(block.items()):
@@ -405,6 +414,8 @@ def main():
     parser.add_argument("--spef", required=True, help="folder of megaclite_fec_CORNER.spef")
     parser.add_argument("--work", required=True, help="folder for the timing sessions")
     parser.add_argument("--constraints", default="constraints", help="folder of each mode's SDC")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="read FILE as that mode's SDC instead of the one in --constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "bist"])
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps either way (%(default)s)")

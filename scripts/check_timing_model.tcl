@@ -23,7 +23,7 @@ read_spef $::env(CHECK_SPEF)
 
 # Constraints without driving cells, as the models are written
 set sdc_copy $work_dir/${mode}_$corner.sdc
-set source [open constraints/$mode.sdc]
+set source [open $::env(CHECK_SDC)]
 set copy [open $sdc_copy w]
 while {[gets $source line] >= 0} {
   if {![string match "set_driving_cell*" $line]} {
