@@ -315,19 +315,23 @@ $(PNR)/event_paths.txt: $(call content,event_paths,flow/event_paths.tcl $(FUNC_S
 	  $(PNR_EXE) -exit flow/event_paths.tcl 2>&1 | tee $(LOGS)/event_paths.log
 
 # Setup endpoints under a slack threshold with their kind, start and logic
-# depth, on the placed or the routed database. SDC_FILE=constraints/func_1ghz.sdc
-# times the 830.08 MHz grade's layout at the 1 GHz grade's clock.
+# depth, on the placed or the routed database as it stands. The database is
+# not a prerequisite, so that a list never rebuilds the layout, and
+# PATHS_SDC=constraints/func_1ghz.sdc times the 830.08 MHz grade's layout at
+# the 1 GHz grade's clock.
 .PHONY: path-list
 PATHS_STAGE ?= routed
 PATHS_DB ?= $(if $(filter placed,$(PATHS_STAGE)),$(PNR)/5_place.odb,$(FINAL).odb)
+PATHS_SDC ?= $(FUNC_SDC)
 PATHS_SLACK ?= 50
 PATHS_OUT ?= $(PNR)/paths_$(PATHS_STAGE)
-PATHS_TITLE ?= Setup endpoints under $(PATHS_SLACK) ps, $(PATHS_STAGE), $(notdir $(SDC_FILE))
+PATHS_TITLE ?= Setup endpoints under $(PATHS_SLACK) ps, $(PATHS_STAGE), $(notdir $(PATHS_SDC))
 
-path-list: $(PATHS_DB)
+path-list:
+	@test -f $(PATHS_DB) || { echo "FAIL path list: no database $(PATHS_DB)"; exit 1; }
 	@mkdir -p $(PATHS_OUT)
-	RESULTS_DIR=$(PATHS_OUT) REPORTS_DIR=$(PATHS_OUT) PATHS_INPUT=$(PATHS_DB) PATHS_STAGE=$(PATHS_STAGE) \
-	  PATHS_SLACK=$(PATHS_SLACK) PATHS_FILE=$(PATHS_OUT)/paths.tsv \
+	RESULTS_DIR=$(PATHS_OUT) REPORTS_DIR=$(PATHS_OUT) SDC_FILE=$(PATHS_SDC) PATHS_INPUT=$(PATHS_DB) \
+	  PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) PATHS_FILE=$(PATHS_OUT)/paths.tsv \
 	  $(PNR_EXE) -exit flow/path_list.tcl > $(PATHS_OUT)/path_list.log 2>&1 || { tail -5 $(PATHS_OUT)/path_list.log; exit 1; }
 	python3 scripts/path_list.py $(PATHS_OUT)/paths.tsv --kinds $(PATHS_OUT)/paths_kinds.tsv \
 	  --title '$(PATHS_TITLE)' --output $(PATHS_OUT)/summary.rst

@@ -7,8 +7,9 @@ through it step by step and recomputing its budgets. Only faults that could be s
 failing case were kept. The plan was then fixed, and the fixes are in the specification. A
 second reading of the fixed plan, aimed at mode changes, irregular input and the power grid,
 found cases 7 to 10. The review of revision 2.0 (gated register banks) found cases 11 to
-14, and the review of revision 2.1 (spare cells, the metal revision field and a metal-only
-ECO) found cases 15 to 18. A case *breaks function* (wrong output or lost data in some mode),
+14, the review of revision 2.1 (spare cells, the metal revision field and a metal-only
+ECO) found cases 15 to 18, and the review of revision 3.0 (the 1 GHz grade) found cases 19
+to 22. A case *breaks function* (wrong output or lost data in some mode),
 *blocks sign-off*, *costs margin* or *misses the target* (a goal of the revision). A later change of the architecture is reviewed the same
 way and adds its cases here.
 
@@ -223,9 +224,60 @@ way and adds its cases here.
        The patch record, which gives the spare cells used with their kind and distance and
        the changed nets, checked against the roles in ``eco/eco2_nets.txt`` and seen to fail
        by the planted fault ``eco2_nets_wrong_class``.
+   * - 19
+     - Revision 3.0: the grade could not take a metal-only ECO within its margin. ECO 2's
+       patch cost 21.6 ps on the base's worst path (+204.8 to +183.2 ps), because the AO21 was
+       added as a load on the output of the ``event_block`` flop. On a grade closed at +50 ps
+       the same patch would leave about +28 ps, and a metal ECO can neither resize nor
+       re-threshold a cell, so the chip could not take ECO 2's fix at 1 GHz.
+     - blocks sign-off
+     - The paths from ``event_block`` into the counter and status banks close at +75 ps or
+       more at SS, so that an ECO on the grade keeps the grade's +50 ps. ECO 2's patch and
+       route stages are tried on the grade's routed database before release, and the timing
+       of the changed paths is recorded.
+     - Sign-off setup at SS of the grade and the report of the paths from ``event_block``
+       (``make GRADE=1ghz event-paths``, which fails under +75 ps). The trial of ECO 2 on the
+       grade's routed database (``make GRADE=1ghz eco2-trial``). Both are recorded in
+       ``runs/grade_1ghz.rst``.
+   * - 20
+     - Revision 3.0: port paths and the enable checks of the clock gates fall under +50 ps,
+       outside the units that the plan first named. The port budgets are fixed in time, so
+       the block's share of an output path drops from 568.7 to 364 ps, and an output path
+       that took 340 ps from the reference clock to the pin on an earlier 830 MHz layout is
+       left with +24 ps. The leaf gates' enable checks, about +247 ps at 830 MHz, come to
+       about +42 ps. Clock skew cannot help the port registers, because port skew is bounded
+       at 30 ps.
+     - misses the target
+     - The first path lists include the port paths and the gate enable checks. The output
+       registers are placed at their pins with drive for the 10 fF load. The enable logic is
+       sized, and each bank gate is placed between its enable source and its bank.
+     - The first path lists on the 830 MHz base's routed database timed at 1.000 ns and on
+       the grade's placement (``runs/grade_1ghz.rst``). Sign-off setup per mode of
+       ``megaclite_fec_1ghz-func``, port paths and gate enable checks included.
+   * - 21
+     - Revision 3.0: the grade gives no margin on a 53.125 Gb/s stream. On a 1 GHz clock that
+       stream leaves about 210 idle cycles in each block, and since latency and the end of
+       issue count cycles from the first beat, the decoding window falls from about 939 to
+       730 cycles, so heavy blocks are cut sooner.
+     - costs margin
+     - The plan's claim of margin at 53.125 Gb/s was dropped. The clock is the stream's rate
+       divided by 64, and the grade serves streams up to 64.0 Gb/s with beats back to back.
+     - The workload run of the locked testbench at ``+period_ns=1.0`` in the grade's sign-off
+       (throughput 64.0 Gb/s), and the clock rule in the integration notes.
+   * - 22
+     - Revision 3.0: one limits file holds one macro power figure for both power runs. With
+       the scaled figures of 2.891 and 1.084 mW, the shift run gains about 4.4 mW from the
+       macros, although the plan said that shift power would not change.
+     - costs margin
+     - Both runs charge the macros at the scaled figures, as the base charges its own in
+       both, and the plan now says so. Shift power and its IR figure lie on the safe side by
+       that amount.
+     - Sign-off power and IR of ``megaclite_fec_1ghz-shift``, with the macros' share stated
+       in ``runs/grade_1ghz.rst``.
 
 The results for cases 15 to 18 are kept in the run records ``runs/spare_cells.rst`` (revision
-2.1's base, cases 16 and 17) and ``runs/eco2.rst`` (ECO 2, cases 15, 17 and 18).
+2.1's base, cases 16 and 17) and ``runs/eco2.rst`` (ECO 2, cases 15, 17 and 18), and those
+for cases 19 to 22 in ``runs/grade_1ghz.rst``.
 
 The first review also recomputed and found sound the area sums (about 10,300 um2 of macros,
 a core near 230 x 153 um at 52%), 3% at 1.25 times power as 2.4% at the workload's power, the
@@ -234,3 +286,15 @@ latency count, the syndrome set hand-over at cycle 2,048, the data read-modify-w
 macro row, hold between groups in shift and the closed-form decode (no three-error pattern
 miscorrected in 20,000 trials). IR drop, the hold-buffer and SLVT shares and the scan group
 balance are left to the first runs.
+
+The review of revision 3.0 found sound the hold buffers (2.72% of cell area against 8%), the
+SLVT budget (10% of cells leaves about 5,400 for it), the utilization of the same netlist,
+static IR in decoding (about 1.26%, and about 1.30% at the worst bump alignment, against
+2.4%), standard-cell power (about 14.2 mW against 18.5 mW), clock slew and port skew, which
+do not depend on the period, the bounds on the scan and reset pins, the update loop (about
+540 ps in about 900 ps), the input paths (about 450 ps left), shift, capture and BIST at
+1.25 ns, the APB crossing's synchronizers and one-period bounds, and the locked testbench at
+``+period_ns=1.0`` (its fixed delays fit, the workload reads 64.0 Gb/s, and latency and the
+end of issue count cycles). The review also noted that capture at the fixed 800 MHz test
+clock cannot catch a delay defect that fails only at 1 GHz, which the specification lists as a
+limit of test coverage.

@@ -13,6 +13,44 @@ The behaviour at the ports and registers is in *Megaclite-FEC interface*, and th
 block timing and modes are in *Megaclite-FEC decoder slice*. These notes cover what the chip
 has to provide around the block.
 
+Changes in release 3.0
+======================
+
+Release 3.0 adds a 1 GHz speed grade of revision 2.1's base for streams faster than
+53.125 Gb/s, up to 64.0 Gb/s (*Megaclite-FEC decoder slice*, The 1 GHz grade). It is the same
+RTL laid out again for a 1.000 ns core clock, and it drops into the same place on the chip as
+revision 2.1. The outline (233.28 x 155.52 um), pins, pin order, M7 bands, power grid and bump
+alignment are the same, and the abstract's pins equal revision 2.1's. Revision 2.1's base and
+ECO 2 stay in the release as they were signed off. Both grades name their top module and GDS
+top cell ``megaclite_fec``, and a chip therefore uses one grade only. ``ID`` reads 0x4D46_0100
+in both, and it is the chip that tells the grades apart.
+
+The grade's ``clk`` must be the stream's rate divided by 64, with a beat on every cycle, and
+a slower stream must not be run on the 1 GHz clock. The block counts latency and the end of
+decoding in cycles from a block's first beat, and idle cycles come off the decoding window. A
+53.125 Gb/s stream on a 1 GHz clock leaves about 210 idle cycles in each block and cuts the
+window from about 939 to 730 cycles. The output still leaves 2,056 cycles after the first
+beat, which is 2.056 us at 1 GHz. The test clocks and ``pclk`` do not change. The port
+budgets stay the same in time (inputs valid 480 ps and outputs 600 ps after the ``clk``
+edge), which gives the equalizer and the framer the timing of revision 2.1.
+
+The grade has separate views, built by ``make GRADE=1ghz handoff-views`` into
+``build/1ghz/pnr/handoff`` under the names listed in `Hand-off`_: GDS, abstract, netlist,
+SPEF of both corners, the SDC of each mode, the pin order, and the eight Liberty models, whose
+functional models are written at 1.000 ns. The functional bound on pins without an arc is one
+period of 1.000 ns as well. The clock trees are rebuilt for the new period, and the grade has
+its own clock insertion delay, which is given in the grade's hand-off SDC and timing models.
+The chip balances the equalizer's and the framer's clocks to that figure, not to revision
+2.1's.
+
+.. figure to add: insertion delay
+
+Macro power scales with the access rate, to 2.891 mW per 256x128 macro and 1.084 mW per
+64x64 macro. The grade's sign-off charges these figures in the scan shift run as well, which
+leaves its shift power and static drop on the safe side. Scan and BIST run at the 800 MHz test
+clock as before. Capture therefore tests the grade's paths 250 ps slower than their
+functional period and does not screen a delay defect that fails only at 1 GHz.
+
 Changes in release 2.1
 ======================
 
@@ -82,8 +120,8 @@ file of the hand-off.
 Clocks and resets
 =================
 
-``clk`` is the core clock, 830.08 MHz (1.2047 ns) in functional mode and an 800 MHz test
-clock on the same pin in the test modes. ``pclk`` is the 100 MHz APB clock and is
+``clk`` is the core clock, 830.08 MHz (1.2047 ns) in functional mode (1.000 GHz in the 1 GHz
+grade) and an 800 MHz test clock on the same pin in the test modes. ``pclk`` is the 100 MHz APB clock and is
 asynchronous to ``clk``. Every crossing between them is synchronized inside the block, so the
 chip needs no timing relation between the two. In the test modes the APB domain runs on shift
 group 3 of ``clk`` and ``pclk`` is not used.
@@ -169,7 +207,8 @@ Hand-off
 ========
 
 ``make handoff`` builds every view from the final routed database into ``build/pnr/handoff``.
-Release 1.1, built from its own commit, put its views in ``build/eco1/pnr/handoff``.
+Release 1.1, built from its own commit, put its views in ``build/eco1/pnr/handoff``, and the
+1 GHz grade puts its views in ``build/1ghz/pnr/handoff``.
 
 .. list-table::
    :header-rows: 1

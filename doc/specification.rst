@@ -5,7 +5,8 @@ Megaclite-FEC decoder slice
 Megaclite-FEC decodes one 53.125 Gb/s stream of a hard-decision product code in the
 short-reach optical DSP, which places sixteen copies of the slice. It is one flat hardened
 block, ``megaclite_fec``, in ASAP7, clocked at 830.08 MHz (53.125 Gb/s divided by the 64-bit
-input width, a period of 1.2047 ns). This document is the specification that the RTL, the
+input width, a period of 1.2047 ns). A second speed grade of the same RTL runs at 1.000 GHz
+for faster streams (`The 1 GHz grade`_). This document is the specification that the RTL, the
 reference model in ``model/`` and the testbench are written against. The ports, registers
 and the behaviour seen at them are in the interface document (*Megaclite-FEC interface*).
 
@@ -869,3 +870,123 @@ off the time for its enable. The enable's setup and hold checks on the bank gate
 timed and repaired in every mode at both corners. Chains step between the branches of a
 group wherever a gated word ends, and a lockup latch is inserted after the tree only on a
 step that fails shift hold at FF before hold repair.
+
+The 1 GHz grade
+===============
+
+Revision 3.0 is a second implementation of revision 2.1's base RTL, unchanged, with the core
+clock at 1.000 GHz. The clock is still the stream's rate divided by the 64-bit input width,
+so the grade serves streams up to 64.0 Gb/s with beats back to back, a fifth more than
+53.125 Gb/s. Function, block timing in cycles and ``ID`` (0x4D46_0100) are those of
+revision 2.1. Software cannot tell the two grades apart, and it is the chip that knows which
+one it carries. The grade keeps the outline, pins, pin order, M7 bands, power grid and bump
+alignment, and its top module and GDS top cell are ``megaclite_fec`` as well. It is built
+from the same ``rtl/`` and scripts by ``make GRADE=1ghz`` in ``build/1ghz``, and signed off
+by ``signoff/megaclite_fec_1ghz.toml`` as ``megaclite_fec_1ghz-func`` and
+``megaclite_fec_1ghz-shift``. The spare cells and the revision field are placed and checked
+as in revision 2.1, and the grade takes metal-only changes too.
+
+No RTL change is planned. A path that implementation cannot meet is reported with its unit
+and logic depth. If an RTL change turns out to be needed, it keeps the cycle behaviour and the
+locked testbench, and it applies to both grades, which are then laid out and signed off
+again.
+
+Clock and stream rate
+---------------------
+
+The grade is not a way to give a slower stream more decoding time. The fill counts beats, but
+the output time and ``ISSUE_STOP`` count cycles from a block's first beat, and each idle
+cycle comes off the issue window. A 53.125 Gb/s stream on a 1 GHz clock delivers a block's
+1,024 beats in 1,234 ns, which leaves about 210 idle cycles in each block. Decoding then
+starts about 210 cycles later, and the window shrinks from about 939 to 730 cycles. Heavy
+blocks are cut sooner than at 830.08 MHz (design review, case 21). The core clock must
+therefore be the stream's rate divided by 64, with a beat on every cycle.
+
+Timing
+------
+
+Only the functional period of ``clk`` changes, to 1.000 ns, with the same 5% OCV and 36 ps
+setup and 8 ps hold uncertainty. The test modes keep the 800 MHz test clock, with the groups
+shifting at 200 MHz and firing 1.25 ns apart, and capture and BIST at 1.25 ns. ``pclk`` stays
+at 100 MHz, asynchronous.
+
+The port budgets stay fixed in time (input 480 ps, output 600 ps) and still count from the
+reference register near the mean arrival of the tree, because the equalizer's and the
+framer's timing is set in time, not in cycles. The whole 204.7 ps cut of the period
+therefore falls inside the block on a port path. Of an output path the block now keeps 364 ps
+(1,000 ps less the 600 ps budget and 36 ps uncertainty) instead of 568.7 ps. The output
+registers are placed at their pins with enough drive for the 10 fF load, and the input
+registers near theirs, because the 30 ps bound on port skew leaves no room to borrow from
+the clock there. The enable checks of the bank clock gates lose the same 204.7 ps. The
+enable logic is therefore sized, and each gate is placed between its enable source and its
+bank.
+
+The grade is held to the limits below. Those that differ from revision 2.1 come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Limit
+     - Value
+     - Checked by
+   * - setup at SS, every mode
+     - at least +50 ps (5% of the period)
+     - sign-off
+   * - setup of the paths from ``event_block`` into the counter and status banks
+     - at least +75 ps
+     - ``make GRADE=1ghz event-paths``
+   * - SLVT cells
+     - at most 10% of cells
+     - ``make GRADE=1ghz check-implementation``
+   * - standard-cell power in sustained decoding (``power_mw - macro_power_mw``)
+     - at most 18.5 mW
+     - sign-off of ``megaclite_fec_1ghz-func``
+   * - throughput of the workload run
+     - at least 64.0 Gb/s
+     - sign-off
+   * - hold at FF, every mode, shift on the functional trees
+     - closed
+     - sign-off
+   * - hold buffers
+     - under 8% of cell area
+     - ``make GRADE=1ghz check-implementation``
+   * - static IR drop per rail at 1.25 times each workload's power
+     - at most 3%
+     - sign-off, both variants
+   * - latency
+     - at most 2,056 cycles (2.056 us)
+     - sign-off
+
+A metal ECO can neither resize nor re-threshold a cell, and ECO 2's patch cost 21.6 ps on the
+base's worst path, which starts at ``event_block``. The paths from ``event_block`` therefore
+close with 25 ps more than the rest, so that an ECO like ECO 2 leaves the grade at +50 ps or
+better. ECO 2's patch and route stages are tried on the grade's routed database before
+release (``make GRADE=1ghz eco2-trial``), and the setup and hold of its changed paths are
+recorded.
+
+SLVT is held to 10% of cells, although the specification allows 32%, because SLVT cells leak
+most and shorten hold paths at FF. The power limit is revision 2.0's 15.4 mW scaled by the
+clock (x 1.2047).
+
+Macro power
+-----------
+
+Macro power scales with the access rate, to 2.4 x 1.2047 = 2.891 mW per 256x128 macro and
+0.9 x 1.2047 = 1.084 mW per 64x64 macro. The limits hold one figure per macro, which both
+power runs charge, as the base charges its figures in both. The shift run therefore
+gains about 4.4 mW from the macros although the test clocks do not change, and its power and
+IR figures lie on the safe side by that amount (design review, case 22).
+
+Test and verification
+---------------------
+
+Capture runs at the 800 MHz test clock, which the specification fixes, and tests the
+grade's paths at 1.25 ns, 250 ps slower than their functional period. A delay defect that
+fails only at 1 GHz is therefore not caught by capture. This is a limit of the grade's test
+coverage.
+
+The locked testbench and its case files run as they stand, with ``+period_ns=1.0`` on every
+run, and the workload run's throughput reads 64.0 Gb/s. The collision run
+(``test=apb,clear_collision``) clocks ``pclk`` at nine core periods, which is 111 MHz in the
+grade's bench, above the interface's 100 MHz. That run checks function only.
