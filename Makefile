@@ -388,7 +388,7 @@ signoff-1ghz:
 
 grade-checks: $(LAYOUT_CHECKS) event-paths eco2-trial
 
-eco2-trial: eco2-paths
+eco2-trial: eco2-paths eco2-event-paths
 
 # The revision field on the synthesized and the routed netlist
 .PHONY: check-rev-field-routed

@@ -178,6 +178,19 @@ $(ECO2_HOLD)/paths.txt: $(call content,eco2_paths,flow/eco2_paths.tcl $(foreach 
 	cat $(foreach mode,$(MODES),$(ECO2_HOLD)/paths_$(mode).txt) > $@
 	cat $@
 
+# Setup of the paths from event_block after the patch, which loads its
+# output with the AO21. An ECO on the 1 GHz grade must keep +50 ps there.
+.PHONY: eco2-event-paths
+ECO2_EVENT_MIN_PS ?= 50
+
+eco2-event-paths: $(ECO2_HOLD)/event_paths.txt
+	python3 scripts/check_event_paths.py $< --min-ps $(ECO2_EVENT_MIN_PS)
+
+$(ECO2_HOLD)/event_paths.txt: $(call content,eco2_event_paths,flow/event_paths.tcl $(FUNC_SDC)) $(ECO2_FINAL).odb
+	@mkdir -p $(ECO2_HOLD)
+	$(ECO2_HOLD_ENV) RESULTS_DIR=$(ECO2_HOLD) PATHS_INPUT=$(ECO2_FINAL).odb PATHS_FILE=$@ \
+	  $(PNR_EXE) -exit flow/event_paths.tcl 2>&1 | tee $(ECO2_LOGS)/eco2_event_paths.log
+
 # Sign-off of both power variants
 .PHONY: eco2-views signoff-eco2-func signoff-eco2-shift
 
