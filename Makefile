@@ -8,10 +8,13 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Speed grades
-# The 830.08 MHz grade builds in build/. GRADE=1ghz builds the 1 GHz grade in
-# build/1ghz from the same RTL and scripts, with its own functional
-# constraints, sign-off configuration and bounds of the checks below. The
-# test modes' constraints are shared.
+# The 830.08 MHz grade builds in build/. GRADE=1ghz lays out the 1 GHz grade
+# in build/1ghz from the same synthesized netlist and scripts, with its own
+# functional constraints, sign-off configuration and bounds of the checks
+# below. The test modes' constraints are shared. Synthesis at 1.000 ns gave
+# 1,400 more cells and a placement that failed the per-bump group check, so
+# the grade takes the 830.08 MHz netlist, which its make has no rule to
+# rebuild, and closes at 1 GHz in layout.
 GRADE ?=
 ifeq ($(GRADE),1ghz)
 BUILD := build/1ghz
@@ -33,10 +36,10 @@ endif
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
 PNR ?= $(BUILD)/pnr
-NETLIST ?= $(BUILD)/synth/megaclite_fec.v
-SDC_FILE ?= $(FUNC_SDC)
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= $(FUNC_SDC)
+NETLIST ?= build/synth/megaclite_fec.v
+SDC_FILE ?= $(FUNC_SDC)
 
 # Content stamps
 # A stage depends on a stamp of its scripts and constraints, which is rewritten
@@ -383,7 +386,7 @@ signoff: $(LAYOUT_CHECKS) four-state unit-decode-core unit-periphery unit-data-p
 # patch and route stages on its routed database with the timing of the
 # changed paths
 .PHONY: signoff-1ghz grade-checks eco2-trial
-signoff-1ghz:
+signoff-1ghz: $(NETLIST)
 	+$(MAKE) --no-print-directory GRADE=1ghz grade-checks
 
 grade-checks: $(LAYOUT_CHECKS) event-paths eco2-trial

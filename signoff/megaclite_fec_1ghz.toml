@@ -9,7 +9,7 @@ design = "design_1ghz.json"
 variant = "func"
 
 [files]
-synth = "build/1ghz/synth/megaclite_fec.v"
+synth = "build/synth/megaclite_fec.v"
 def = "build/1ghz/pnr/9_4_eco_func.def"
 gds = "build/1ghz/pnr/megaclite_fec.gds"
 
@@ -113,18 +113,18 @@ needs = ["build/1ghz/pnr/4_stitch.def", "build/1ghz/pnr/5_place.def"]
 
 [[fault]]
 name = "synthesis_bank_one_group"
-build = "python3 tests/faults/bank_one_group.py build/1ghz/synth/megaclite_fec.v"
-command = "make GRADE=1ghz -o build/1ghz/synth/megaclite_fec.v check-synth-groups"
+build = "python3 tests/faults/bank_one_group.py build/synth/megaclite_fec.v"
+command = "make GRADE=1ghz -o build/synth/megaclite_fec.v check-synth-groups"
 says = "FAIL synthesized group balance"
-needs = ["build/1ghz/synth/megaclite_fec.v"]
+needs = ["build/synth/megaclite_fec.v"]
 
 # One bit of the metal revision field folded into the ID read logic
 [[fault]]
 name = "synthesis_rev_field_folded"
-build = "python3 tests/faults/rev_field_folded.py build/1ghz/synth/megaclite_fec.v"
-command = "make GRADE=1ghz -o build/1ghz/synth/megaclite_fec.v check-rev-field"
+build = "python3 tests/faults/rev_field_folded.py build/synth/megaclite_fec.v"
+command = "make GRADE=1ghz -o build/synth/megaclite_fec.v check-rev-field"
 says = "FAIL revision field"
-needs = ["build/1ghz/synth/megaclite_fec.v"]
+needs = ["build/synth/megaclite_fec.v"]
 
 [[fault]]
 name = "bumps_one_shift_group"

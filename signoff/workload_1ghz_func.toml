@@ -1,7 +1,8 @@
 # Power of sustained decoding at 4e-3 and 1 GHz, over the blocks that stream back to back
 [power]
 mode = "func"
-workload = "test=workload +period_ns=1.0"
+# The run of that name carries +period_ns=1.0, as every run of the grade does
+workload = "test=workload,period_ns=1.0"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
