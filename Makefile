@@ -386,10 +386,16 @@ signoff: $(LAYOUT_CHECKS) four-state unit-decode-core unit-periphery unit-data-p
 # patch and route stages on its routed database with the timing of the
 # changed paths
 .PHONY: signoff-1ghz grade-checks eco2-trial
-signoff-1ghz: $(NETLIST)
+signoff-1ghz: $(NETLIST) $(HANDOFF_VIEWS)
 	+$(MAKE) --no-print-directory GRADE=1ghz grade-checks
 
-grade-checks: $(LAYOUT_CHECKS) event-paths eco2-trial
+grade-checks: $(LAYOUT_CHECKS) event-paths eco2-trial check-grade-abstract
+
+# The grade drops into the 830.08 MHz grade's place, so its abstract's pins and
+# its pin order equal those of that grade's hand-off
+.PHONY: check-grade-abstract
+check-grade-abstract: $(HANDOFF_VIEWS)
+	python3 scripts/compare_abstracts.py build/pnr/handoff $(HANDOFF)
 
 eco2-trial: eco2-paths eco2-event-paths
 
