@@ -39,7 +39,11 @@ PNR ?= $(BUILD)/pnr
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= $(FUNC_SDC)
 NETLIST ?= build/synth/megaclite_fec.v
-SDC_FILE ?= $(FUNC_SDC)
+
+# SDC_FILE is exported to the layout tool, so a sub-make of the other grade
+# would find the caller's value in its environment; it is set here, not
+# defaulted.
+SDC_FILE := $(FUNC_SDC)
 
 # Content stamps
 # A stage depends on a stamp of its scripts and constraints, which is rewritten
