@@ -39,11 +39,12 @@ The grade has separate views, built by ``make GRADE=1ghz handoff-views`` into
 SPEF of both corners, the SDC of each mode, the pin order, and the eight Liberty models, whose
 functional models are written at 1.000 ns. The functional bound on pins without an arc is one
 period of 1.000 ns as well. The clock trees are rebuilt for the new period, and the grade has
-its own clock insertion delay, which is given in the grade's hand-off SDC and timing models.
+its own clock insertion delay, which is given in the grade's hand-off SDC and timing models:
+``clk`` reaches the registers at a mean of 430 ps at SS and 233 ps at FF (revision 2.1: 414
+and 229 ps), by the grade's sign-off of 2026-12-21 (19:08 to 20:18, ``runs/grade_1ghz.rst``).
 The chip balances the equalizer's and the framer's clocks to that figure, not to revision
-2.1's.
-
-.. figure to add: insertion delay
+2.1's. In sustained decoding a copy of the grade draws 41.2 mW (standard cells 14.5 mW) and in
+scan shift 38.2 mW, both with the macros at the scaled figures below.
 
 Macro power scales with the access rate, to 2.891 mW per 256x128 macro and 1.084 mW per
 64x64 macro. The grade's sign-off charges these figures in the scan shift run as well, which

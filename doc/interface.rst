@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 830.08 MHz; 800 MHz test clock in test modes
+     - core clock, 830.08 MHz (1.000 GHz in the 1 GHz grade); 800 MHz test clock in test modes
    * - ``rst_n``
      - in
      - 1

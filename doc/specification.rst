@@ -880,8 +880,9 @@ so the grade serves streams up to 64.0 Gb/s with beats back to back, a fifth mor
 53.125 Gb/s. Function, block timing in cycles and ``ID`` (0x4D46_0100) are those of
 revision 2.1. Software cannot tell the two grades apart, and it is the chip that knows which
 one it carries. The grade keeps the outline, pins, pin order, M7 bands, power grid and bump
-alignment, and its top module and GDS top cell are ``megaclite_fec`` as well. It is built
-from the same ``rtl/`` and scripts by ``make GRADE=1ghz`` in ``build/1ghz``, and signed off
+alignment, and its top module and GDS top cell are ``megaclite_fec`` as well. It is laid
+out from revision 2.1's synthesized netlist with the same scripts by ``make GRADE=1ghz`` in
+``build/1ghz``, so layout alone closes the shorter period, and it is signed off
 by ``signoff/megaclite_fec_1ghz.toml`` as ``megaclite_fec_1ghz-func`` and
 ``megaclite_fec_1ghz-shift``. The spare cells and the revision field are placed and checked
 as in revision 2.1, and the grade takes metal-only changes too.

@@ -44,6 +44,51 @@ megaclite_fec-shift,setup_slack_ns,0.204776
 megaclite_fec-shift,synth_cells,46923
 megaclite_fec-shift,timed_endpoints,79086
 megaclite_fec-shift,wire_length_um,538924
+megaclite_fec_1ghz-func,bench_bist_cycles,2571
+megaclite_fec_1ghz-func,bench_latency_cycles,2056
+megaclite_fec_1ghz-func,bench_shift_end_ns,8299.7
+megaclite_fec_1ghz-func,bench_shift_start_ns,3300.9
+megaclite_fec_1ghz-func,bench_steady_end_ns,8346.1
+megaclite_fec_1ghz-func,bench_steady_start_ns,2211.5
+megaclite_fec_1ghz-func,bench_throughput_gbps,64
+megaclite_fec_1ghz-func,bench_workload_end_ns,10402.5
+megaclite_fec_1ghz-func,bench_workload_start_ns,1178.1
+megaclite_fec_1ghz-func,cell_area_um2,8268.83
+megaclite_fec_1ghz-func,core_area_um2,35278.9
+megaclite_fec_1ghz-func,die_area_um2,36279.7
+megaclite_fec_1ghz-func,excepted_endpoints,1428
+megaclite_fec_1ghz-func,exceptions,58
+megaclite_fec_1ghz-func,hold_slack_ns,0.009634
+megaclite_fec_1ghz-func,max_delays_ns,2.25
+megaclite_fec_1ghz-func,period_ns,1
+megaclite_fec_1ghz-func,power_mw,41.2153
+megaclite_fec_1ghz-func,setup_slack_ns,0.135725
+megaclite_fec_1ghz-func,standard_cell_power_mw,14.507
+megaclite_fec_1ghz-func,synth_cells,46923
+megaclite_fec_1ghz-func,timed_endpoints,79082
+megaclite_fec_1ghz-func,wire_length_um,542198
+megaclite_fec_1ghz-shift,bench_bist_cycles,2571
+megaclite_fec_1ghz-shift,bench_latency_cycles,2056
+megaclite_fec_1ghz-shift,bench_shift_end_ns,8299.7
+megaclite_fec_1ghz-shift,bench_shift_start_ns,3300.9
+megaclite_fec_1ghz-shift,bench_steady_end_ns,8346.1
+megaclite_fec_1ghz-shift,bench_steady_start_ns,2211.5
+megaclite_fec_1ghz-shift,bench_throughput_gbps,64
+megaclite_fec_1ghz-shift,bench_workload_end_ns,10402.5
+megaclite_fec_1ghz-shift,bench_workload_start_ns,1178.1
+megaclite_fec_1ghz-shift,cell_area_um2,8268.83
+megaclite_fec_1ghz-shift,core_area_um2,35278.9
+megaclite_fec_1ghz-shift,die_area_um2,36279.7
+megaclite_fec_1ghz-shift,excepted_endpoints,1428
+megaclite_fec_1ghz-shift,exceptions,58
+megaclite_fec_1ghz-shift,hold_slack_ns,0.009634
+megaclite_fec_1ghz-shift,max_delays_ns,2.25
+megaclite_fec_1ghz-shift,period_ns,1
+megaclite_fec_1ghz-shift,power_mw,38.1667
+megaclite_fec_1ghz-shift,setup_slack_ns,0.135725
+megaclite_fec_1ghz-shift,synth_cells,46923
+megaclite_fec_1ghz-shift,timed_endpoints,79082
+megaclite_fec_1ghz-shift,wire_length_um,542198
 megaclite_fec_eco1-func,bench_bist_cycles,2571
 megaclite_fec_eco1-func,bench_latency_cycles,2056
 megaclite_fec_eco1-func,bench_shift_end_ns,8299.7
