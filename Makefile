@@ -207,7 +207,7 @@ IR_MAP = python3 scripts/ir_map.py --limits signoff/$(SIGNOFF_NAME).limits.toml 
 	--def $(FINAL).def
 IR_TITLE_func := decoding at 4e-3 (func)
 IR_TITLE_shift := scan shift (shift)
-IR_GRADE := $(if $(GRADE),$(GRADE) grade, )
+IR_GRADE := $(if $(GRADE),1 GHz grade$(comma),)
 
 ir-maps: $(IR_MAPS)
 

@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--kinds", required=True, help="figures by kind (TSV) of the same run")
     parser.add_argument("--title", default="Setup endpoints at SS", help="section title")
     parser.add_argument("--output", help="reStructuredText file, standard output if left out")
+    parser.add_argument("--worst", type=int, default=0, help="also list this many worst endpoints")
     arguments = parser.parse_args()
 
     paths = read_table(arguments.paths, PATH_FIELDS)
@@ -189,6 +190,18 @@ def main():
                              "Buffers", "Hold buffers"], rows, [10, 30, 26, 10, 6, 8, 6, 6, 6])
     else:
         lines.append(f"No endpoint has less than {threshold:g} ps of slack.")
+    if arguments.worst > 0:
+        if len(paths) < arguments.worst:
+            fail(f"{arguments.paths} lists {len(paths)} endpoints, fewer than the {arguments.worst} asked for")
+        rows = []
+        for row in sorted(paths, key=lambda item: float(item["slack_ps"]))[:arguments.worst]:
+            start = collapse(owner(row["startpoint"])) if "/" in row["startpoint"] else row["startpoint"]
+            end = collapse(owner(row["endpoint"])) if "/" in row["endpoint"] else row["endpoint"]
+            rows.append([f"{float(row['slack_ps']):.1f}", KIND_NAMES[row["kind"]], f"``{start}``", f"``{end}``",
+                         row["depth"]])
+        lines.append("")
+        lines += list_table(f"The {arguments.worst} worst endpoints", ["Slack (ps)", "Kind", "Start", "Endpoint",
+                                                                       "Depth"], rows, [8, 12, 35, 35, 6])
     text = "\n".join(lines) + "\n"
 
     if arguments.output:
