@@ -51,7 +51,7 @@ def read_locations(def_path):
     return width, height, {name: (x / units, y / units) for name, (x, y) in locations.items()}
 
 
-def read_power(tsv_path, locations, width, height):
+def read_power(tsv_path, locations, width, height, macro_watts):
     columns = int(numpy.ceil(width / STEP))
     rows = int(numpy.ceil(height / STEP))
     power = numpy.zeros((rows, columns))
@@ -62,9 +62,10 @@ def read_power(tsv_path, locations, width, height):
             raise SystemExit(f"bump_alignment: {tsv_path} has no instance and total_w columns")
         name_column = header.index("instance")
         total_column = header.index("total_w")
+        cell_column = header.index("cell")
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            watts = float(fields[total_column])
+            watts = float(fields[total_column]) + macro_watts.get(fields[cell_column], 0.0)
             if watts == 0.0:
                 continue
             name = fields[name_column].replace("\\", "")
@@ -133,10 +134,13 @@ def main():
     parser.add_argument("--power", required=True, help="instances.tsv of a sign-off power run")
     parser.add_argument("--grid", type=float, default=5.0, help="offset step, um")
     parser.add_argument("--extra", nargs="*", default=[], help="more offsets as dx,dy")
+    parser.add_argument("--macro-mw", nargs="*", default=[],
+                        help="power.macro_mw of the configuration as CELL=MW, which the report leaves out")
     args = parser.parse_args()
 
     width, height, locations = read_locations(args.def_path)
-    power = read_power(args.power, locations, width, height)
+    macro_watts = {cell: float(mw) * 1e-3 for cell, mw in (item.split("=") for item in args.macro_mw)}
+    power = read_power(args.power, locations, width, height, macro_watts)
     print(f"die {width:.2f} x {height:.2f} um, {power.sum() * 1e3:.2f} mW binned")
 
     offsets = [(dx, dy) for dx in numpy.arange(0.0, 100.0, args.grid) for dy in numpy.arange(0.0, 50.0, args.grid)]
