@@ -416,3 +416,46 @@ beside this file give the cause and fix of the runs that changed the design.
      -
      -
      - 14 of 14 steps passed in 17 minutes
+   * - Revision 2.1's routed base timed with the 1 GHz grade's functional SDC (path list)
+     - 8c6c18e
+     - timing of the release 2.1 database
+     - -0.0068 (58 endpoints under +0.050)
+     -
+     -
+     -
+     -
+     - 8,173
+     - grade_1ghz.rst
+   * - 1 GHz grade from a netlist synthesized at 1.000 ns: FAIL per-bump group check (c4r1
+       VSS, group 3 at 31.3%)
+     - d2f48f0
+     - routed, layout timing
+     - +0.0667 (layout timing)
+     - 0
+     - +0.0105
+     - 835 edges over the reserve, 0 short of tracks
+     - 0
+     - 8,484 (163.7 spare)
+     - grade_1ghz.rst
+   * - 1 GHz grade from revision 2.1's netlist, sign-off with ``--record``: SIGNOFF PASS
+       ``megaclite_fec_1ghz-func`` and ``-shift``
+     - ce49af0 (layout), 6f59c29 (sign-off)
+     - GDS and sign-off
+     - +0.1357 (BIST +0.2033)
+     - 0
+     - +0.0096
+     - 681 edges over the reserve, 0 short of tracks
+     - 0
+     - 8,269 (165.3 spare)
+     - grade_1ghz.rst
+   * - ECO 2's patch and route stages on the 1 GHz grade's routed database (trial, not
+       signed off)
+     - ce49af0
+     - ECO route and path timing
+     - +0.2056 through the changed nets
+     -
+     - +0.0436 through the changed nets
+     -
+     - 0
+     -
+     - grade_1ghz.rst
