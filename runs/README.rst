@@ -459,3 +459,26 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      -
      - grade_1ghz.rst
+   * - CI in a fresh clone with an empty HOME, beside the release run: stopped by us after 6
+       steps (model, function, ECO 2 function, the grade's function, synthesis, revision
+       field passed) to give the release run memory
+     - 1d34c00
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6 of 18 steps run, all passed
+   * - Release 3.0 from a clean clone, ``make -j4 signoff SIGNOFF_OPTIONS=--release``: two
+       sign-off runs killed for memory, completed target by target in the same clone
+     - 1d34c00
+     - GDS and sign-off, both grades and ECO 2
+     - +0.2048 base, +0.1357 grade (func)
+     - 0
+     - +0.0101 base, +0.0096 grade
+     - 0 edges short of tracks
+     - 0
+     - 8,173 base, 8,269 grade
+     - release_3_0.rst
