@@ -470,9 +470,12 @@ beside this file give the cause and fix of the runs that changed the design.
      -
      -
      -
-     - 6 of 18 steps run, all passed
+     - 6 of 18 steps run, all passed; the grade's stitch and early steps passed afterwards in
+       the same clone
    * - Release 3.0 from a clean clone, ``make -j4 signoff SIGNOFF_OPTIONS=--release``: two
-       sign-off runs killed for memory, completed target by target in the same clone
+       sign-off runs killed for memory, completed target by target in the same clone;
+       SIGNOFF PASS for the base, ECO 2 and the 1 GHz grade in both variants, every own check
+       passed
      - 1d34c00
      - GDS and sign-off, both grades and ECO 2
      - +0.2048 base, +0.1357 grade (func)

@@ -24,20 +24,25 @@ most three sign-off runs at a time (``-j 4`` inside sign-off for the reruns). A 
 of ``megaclite_fec-shift`` at 21:44 was killed the same way at 21:54 and was started again
 once the base's ``-func`` run had ended.
 
-The sign-off lines so far, each from the release clone:
+The six sign-off lines, each from the release clone:
 
 ::
 
     SIGNOFF PASS megaclite_fec-func: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-    SIGNOFF PASS megaclite_fec_1ghz-func: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS megaclite_fec-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
     SIGNOFF PASS megaclite_fec_eco2-func: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS megaclite_fec_eco2-shift: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS megaclite_fec_1ghz-func: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS megaclite_fec_1ghz-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-The base's func run passed goals 5 of 5, faults 13 of 13 and record 25 of 25, the grade's
-mutants, goals 6 of 6, faults 13 of 13 and record 25 of 25, and ECO 2's faults 5 of 5 and
-record 25 of 25. Every figure of the base's and the grade's func reports equals the working
-build's but the simulation time. The reruns of ``megaclite_fec-shift`` (from 22:20),
-``megaclite_fec_eco2-shift`` (from 22:39) and ``megaclite_fec_1ghz-shift`` (from 22:44),
-and ECO 2's own checks after them, were still running when this was written.
+``megaclite_fec-func`` and ``megaclite_fec_1ghz-func`` and ``megaclite_fec_eco2-func`` come
+from the first make call (20:19 to 22:44), the three shift runs from the reruns
+(``megaclite_fec-shift`` 22:20 to 23:44, ``megaclite_fec_eco2-shift`` from 22:39 and
+``megaclite_fec_1ghz-shift`` from 22:44, both ending by 00:38). Every run passed its
+release bars: mutants, goals (5 and 4 for the base, 10 and 9 for ECO 2, 6 and 5 for the
+grade), faults (13 of 13 for the base and the grade, 5 of 5 for ECO 2) and record (every
+main figure within 2% of ``runs/signoff.csv``; the func reports of the base and the grade
+equal the working build's in every figure but the simulation time).
 
 The lock check was not applicable in the release clone, which has no locked limits beside
 it. Run on its own in a second clone of 1d34c00 beside them (``--only lock``), it passed 3
@@ -55,4 +60,12 @@ path timing; for the grade, the same layout checks as the base (timing models wi
 1.12 ps), ``event_block`` paths (+223.9 ps) and the abstract against revision 2.1's (320
 pins, 331 lines of pin order equal). The grade's ECO 2 trial was finished in the second
 round: changed paths +205.6 ps setup and +43.6 ps hold, ``event_block`` paths +205.6 ps after
-the patch.
+the patch. ECO 2's own checks ran from 00:20 to 00:22 beside the last two shift runs (``make
+eco2-checks``): spare
+cells with the used list, revision field 0x01 on the reference and routed netlists, shift
+groups per bump, chain shift, four-state on the routed netlist, abstract and timing models,
+with equivalence, route and hold comparisons and path timing again; all passed.
+
+So release 3.0 is signed off: every level gave ``SIGNOFF PASS`` in both variants and every
+own check passed, from one clean clone of 1d34c00, although in four make calls rather than
+one, for the memory reason above.
