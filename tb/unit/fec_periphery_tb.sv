@@ -6,6 +6,7 @@ module fec_periphery_tb;
   localparam real FUNC_HALF_NS = 0.60235;
   localparam real TEST_HALF_NS = 0.625;
   localparam real PCLK_HALF_NS = 5.0;
+  localparam real ANSWER_DELAYS [4] = '{1.0, 4.0, 7.0, 8.5};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -695,6 +696,95 @@ module fec_periphery_tb;
   endtask
 
 
+  // A core reset while a served answer crosses back. From the core's acknowledge until the
+  // APB side takes the answer, the fetched value and its error flag must not change, because
+  // the APB side samples them without a synchronizer.
+  bit          answer_watch;
+  bit          answer_error;
+  logic [31:0] answer_data;
+  int          answer_changes;
+  int          answer_reset_edges;
+  string       answer_trial;
+
+  always @(u_regs.fetch_error or u_regs.fetch_data) begin
+    if (answer_watch) begin
+      answer_changes++;
+      check(u_regs.fetch_error === answer_error,
+            $sformatf("%s: fetch_error went from %b to %b before the APB side took it", answer_trial,
+                      answer_error, u_regs.fetch_error));
+      check(u_regs.fetch_data === answer_data,
+            $sformatf("%s: fetch_data went from %h to %h before the APB side took it", answer_trial,
+                      answer_data, u_regs.fetch_data));
+      answer_error = u_regs.fetch_error;
+      answer_data = u_regs.fetch_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (answer_watch && !core_rst_n) begin
+      answer_reset_edges++;
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (answer_watch && u_regs.fetch_active && u_regs.fetch_idle) begin
+      answer_watch = 1'b0;
+    end
+  end
+
+  task automatic core_reset_in_answer(input int edges, input real delay);
+    logic [31:0] served;
+    logic [31:0] read_data;
+    bit          read_error;
+
+    answer_trial = $sformatf("core reset %0.1f ns after pclk edge %0d of the answer", delay, edges);
+    repeat (3) send_block({12'd1, 20'd1});
+    fork
+      apb_read(ADDR_BLOCKS, read_data, read_error);
+      begin
+        @(u_regs.fetch_ack);
+        #0.05;
+        answer_error = u_regs.fetch_error;
+        answer_data = u_regs.fetch_data;
+        served = answer_data;
+        check(!answer_error && served == events_since_core_reset,
+              $sformatf("%s: served %h with error %b, expected %h", answer_trial, served,
+                        answer_error, events_since_core_reset));
+        answer_changes = 0;
+        answer_reset_edges = 0;
+        answer_watch = 1'b1;
+        repeat (edges) @(posedge pclk);
+        #(delay);
+        rst_n = 1'b0;
+      end
+    join
+
+    // The trial counts only if the core was clocked in reset before the answer was taken
+    check(!answer_watch, $sformatf("%s: answer never taken", answer_trial));
+    check(answer_reset_edges > 0, $sformatf("%s: no core edge in reset before the answer was taken",
+                                            answer_trial));
+    check(read_error ? (read_data == 32'd0) : (read_data == served),
+          $sformatf("%s: read ended with pslverr %0d and %h, served %h", answer_trial, read_error,
+                    read_data, served));
+    $display("%s: pslverr %0d, read %h, served %h, %0d changes", answer_trial, read_error, read_data,
+             served, answer_changes);
+    answer_watch = 1'b0;
+
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    wait_state(32'd3);
+  endtask
+
+  // Right after the acknowledge, then through the first and second pclk edges of its crossing
+  task automatic test_core_reset_in_answer();
+    core_reset_in_answer(0, 0.3);
+    foreach (ANSWER_DELAYS[i]) begin
+      core_reset_in_answer(1, ANSWER_DELAYS[i]);
+      core_reset_in_answer(2, ANSWER_DELAYS[i]);
+    end
+  endtask
+
+
   // Each CONFIG write flips the transfer toggle, so calls with one and with two
   // writes catch the APB reset with the toggle at either level
   task automatic test_apb_reset(input int writes);
@@ -960,6 +1050,7 @@ module fec_periphery_tb;
       test_counters();
       test_long_counts();
       test_core_reset();
+      test_core_reset_in_answer();
       test_apb_reset(1);
       test_apb_reset(2);
       test_apb_reset_in_access();
