@@ -31,6 +31,21 @@ SYNDROME_MASK = (1 << 17) - 1
 ENGINE_DRAIN = 16
 WRITE_DRAIN = 2048 - 1968
 
+# Column half-iterations whose cross updates all go to syndrome macro 0 (rows 20 and 36, words
+# 34 and 36) or to macros 0 and 1 (rows 20 and 37). Each column decode puts one flip into each
+# flip queue in both, so both must issue at the flip queues' pace. A queue applies a flip every
+# two cycles and is busy from ENGINE_DRAIN cycles after the first column decode until its last
+# flip, which gives at least PACE_FLOOR decodes in the first PACE_WINDOW cycles and the last
+# decode within PACE_SPAN cycles of the first, one cycle added for the phase.
+PACE_ROWS = {"updates_one_macro": (20, 36), "updates_two_macros": (20, 37)}
+PACE_WINDOW = 300
+PACE_FLOOR = (PACE_WINDOW - ENGINE_DRAIN) // 2 - 1
+PACE_SPAN = ENGINE_DRAIN + 2 * (SIZE - 1) + 1
+
+# The same blocks with their last beat in a later cycle, which shortens the window by as much
+LAST_BEAT = 1023
+LATE_LAST_BEAT = {"updates_one_macro": 1208, "updates_two_macros": 1328}
+
 # Cut points that this testbench reported for each window (half-iterations started, cut index,
 # stall steps). The loaded blocks are cut as in gen_cases, the heavy ones a few decodes later,
 # since the testbench's flip queues are a simpler model of the output unit's.
@@ -93,6 +108,13 @@ def case_blocks(engines):
     stall = gen_cases.stall_blocks()
     for index, (name, rows, columns) in enumerate(gen_cases.STALL_BLOCKS):
         cases.append((f"stall_{index}_{name}", stall[name], rows, columns, ISSUE_WINDOW, None))
+
+    # Cross updates in one syndrome macro and in two, without the stall step
+    for name, rows in PACE_ROWS.items():
+        block = gen_cases.error_block([(row, column) for row in rows for column in range(SIZE - 1)])
+        late_window = ISSUE_WINDOW - (LATE_LAST_BEAT[name] - LAST_BEAT)
+        cases.append((name, block, 0, 0, ISSUE_WINDOW, None))
+        cases.append((f"{name}_late", block, 0, 0, late_window, None))
 
     # Heavy errors, to the half-iteration limit and cut by the window
     cases.append(("heavy_open", gen_cases.heavy_block(), 3, 3, OPEN_WINDOW, None))
@@ -164,6 +186,7 @@ def write_cases(directory, engines, show=True):
             "col_syndromes": final[decoder.COLUMNS],
             "memory": memory,
             "first_half_decodes": records[0].issued if records else 0,
+            "paced": name.removesuffix("_late") in PACE_ROWS,
         })
         if show:
             print(f"{name:28s} {result.status.word():08x} flips {len(flips):4d} {result.status}")
@@ -256,6 +279,15 @@ def compare_block(expected, found):
     if figures.get("first_half_decodes") != expected["first_half_decodes"]:
         faults.append(f"half-iteration 0 issued {figures.get('first_half_decodes')} decodes, "
                       f"model {expected['first_half_decodes']}")
+    if expected["paced"]:
+        decodes = figures.get("second_half_window_decodes")
+        if decodes is None or decodes < PACE_FLOOR:
+            faults.append(f"half-iteration 1 issued {decodes} decodes in its first {PACE_WINDOW} cycles, "
+                          f"the flip queues' pace gives at least {PACE_FLOOR}")
+        span = figures.get("second_half_issue_span")
+        if span is None or span > PACE_SPAN:
+            faults.append(f"half-iteration 1 issued its last decode {span} cycles after its first, "
+                          f"the flip queues' pace gives at most {PACE_SPAN}")
     if figures.get("flip_queue_peak", 99) > 32:
         faults.append(f"flip queue peak {figures.get('flip_queue_peak')} above 32 entries")
     if figures.get("window_to_last_flip", 0) > ENGINE_DRAIN:

@@ -64,7 +64,8 @@ def main():
         os.remove(results)
     log_path = os.path.join(out, "simulation.log")
     command = shlex.split(args.simulator) + [file_list, f"+cases={os.path.join(out, 'cases.txt')}",
-                                             f"+results={results}"]
+                                             f"+results={results}",
+                                             f"+pace_window={core_cases.PACE_WINDOW}"]
     try:
         with open(log_path, "w") as log:
             run = subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT,

@@ -51,3 +51,20 @@ def test_cut_points_are_reachable():
     for name, block, rows, columns, window, cut in core_cases.case_blocks(SPECIFIED.engines):
         status = decode(block, Config(stall_rows=rows, stall_columns=columns), cut).status
         assert status.cut == (cut is not None), name
+
+
+def test_pace_blocks_put_one_flip_into_each_data_macro():
+    """Every column decode of the pace blocks flips one bit in each data macro (stripe parity),
+    and the cross updates go to syndrome macro 0 alone or to macros 0 and 1."""
+    cases = {case[0]: case for case in core_cases.case_blocks(SPECIFIED.engines)}
+    for name, rows in core_cases.PACE_ROWS.items():
+        block, stall_rows, stall_columns = cases[name][1:4]
+        assert cases[f"{name}_late"][4] < core_cases.ISSUE_WINDOW
+        config = Config(stall_rows=stall_rows, stall_columns=stall_columns)
+        result, flips, _ = core_cases.decode_recorded(block, config, None)
+        assert result.status.word() == 0x1FE8_0021
+        assert sorted(row // 16 % 2 for row in rows) == [0, 1]
+        assert sorted(flips) == sorted((row, column) for row in rows for column in range(255))
+    macros = {name: {core_cases.syndrome_place(ROWS, row)[0] for row in rows}
+              for name, rows in core_cases.PACE_ROWS.items()}
+    assert macros == {"updates_one_macro": {0}, "updates_two_macros": {0, 1}}

@@ -234,6 +234,10 @@ module fec_decode_core_tb;
   int last_flip_cycle;
   int issued_first_half;
   int first_half_end;
+  int pace_window;
+  int second_half_start;
+  int second_half_window_decodes;
+  int second_half_end;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -250,6 +254,17 @@ module fec_decode_core_tb;
       if (u_scheduler.half_iterations == 4'd1 && issue_valid != '0) begin
         issued_first_half <= issued_first_half + $countones(issue_valid);
         first_half_end <= cycle;
+      end
+
+      // Issue pace of half-iteration 1, from its first decode on
+      if (u_scheduler.half_iterations == 4'd2 && issue_valid != '0) begin
+        if (second_half_start < 0) begin
+          second_half_start <= cycle;
+        end
+        second_half_end <= cycle;
+        if (second_half_start < 0 || cycle - second_half_start < pace_window) begin
+          second_half_window_decodes <= second_half_window_decodes + $countones(issue_valid);
+        end
       end
     end
   end
@@ -272,6 +287,9 @@ module fec_decode_core_tb;
     end
     if (!$value$plusargs("results=%s", result_path)) begin
       $fatal(1, "no +results");
+    end
+    if (!$value$plusargs("pace_window=%d", pace_window)) begin
+      $fatal(1, "no +pace_window");
     end
     case_file = $fopen(case_path, "r");
     result_file = $fopen(result_path, "w");
@@ -308,6 +326,8 @@ module fec_decode_core_tb;
       $fwrite(result_file, "block %0d\n", block);
       queue_peak = 0;
       issued_first_half = 0;
+      second_half_start = -1;
+      second_half_window_decodes = 0;
       last_write_cycle = 0;
       last_flip_cycle = 0;
 
@@ -347,6 +367,10 @@ module fec_decode_core_tb;
       $fwrite(result_file, "figure first_half_decodes %0d\n", issued_first_half);
       if (issued_first_half > 0) begin
         $fwrite(result_file, "figure first_half_issue_cycles %0d\n", first_half_end - start_cycle);
+      end
+      if (second_half_start >= 0) begin
+        $fwrite(result_file, "figure second_half_window_decodes %0d\n", second_half_window_decodes);
+        $fwrite(result_file, "figure second_half_issue_span %0d\n", second_half_end - second_half_start);
       end
       if (window_cycle >= 0) begin
         $fwrite(result_file, "figure window_to_last_write %0d\n",
