@@ -202,7 +202,9 @@ against the edges of its group, as the block's do.
 
 In capture and in memory BIST all four groups are clocked on every edge. For BIST the chip
 sets ``test_mode`` and ``bist_en`` under the mode pin rule, runs ``clk`` until ``bist_done``
-rises, and then reads ``bist_fail``. BIST covers all 14 macros in parallel.
+rises, and then reads ``bist_fail``. BIST covers all 14 macros in parallel. The length of a
+run, and the resets that must follow any test mode before traffic, are given in
+*Megaclite-FEC interface* (Test port).
 
 Hand-off
 ========

@@ -311,10 +311,18 @@ edge comes at least 10 ns after the change. In test modes ``pclk`` is not used, 
 domain runs on shift group 3 of ``clk``.
 
 Memory BIST starts when ``test_mode`` and ``bist_en`` are both high and the core is out of
-reset. It runs a March C- test over all 14 macros in parallel and raises ``bist_done`` 2,571
-cycles later, with ``bist_fail`` high if any read differed from the expected value. Both
-outputs stay until ``bist_en`` falls, and are 0 outside BIST mode. A new run needs
-``bist_en`` low and then high again.
+reset. It runs a March C- test over all 14 macros in parallel. ``bist_done`` is high after the
+2,568th ``clk`` edge of the run, the first being the first edge with ``test_mode`` and
+``bist_en`` high and the core out of reset, and ``bist_fail`` is then high if any read differed
+from the expected value. The run takes one start cycle, 2,560 cycles of March C-
+(256 + 4 x 512 + 256) and seven more to finish the last compares and register the result.
+Both outputs stay until ``bist_en`` falls, and are 0 outside BIST mode. A new run needs
+``bist_en`` low for at least one ``clk`` edge and then high again. A core reset clears
+``bist_done`` and ``bist_fail``, and BIST runs again once the core leaves reset.
+
+On the return to functional mode after shift, capture or BIST, both domains must be reset
+before traffic. These modes overwrite flops and macros, and after a power-up in a test mode
+the APB domain may never have been reset.
 
 Resets
 ======
