@@ -158,8 +158,8 @@ follows the last beat of the previous one.
      - dropped; one input error
    * - ``in_valid`` low during a block
      - no beat; the fill continues later, and decoding starts later, so the block has a shorter issue window
-   * - block not complete when its fill closes (cycle 1,968 after its first beat)
-     - not decoded, output at its normal time with the incomplete status bit; unwritten words leave as zeros; one input error for the block, and each of its late beats is a beat without a block
+   * - block not complete when its fill closes (cycle 1,968 after its first beat); a beat in cycle 1,968 or later is late
+     - not decoded, output at its normal time with the status word 0x0000_0004 (the incomplete bit alone), so ``FAILED`` counts it; unwritten words leave as zeros; one input error for the block, and each of its late beats is a beat without a block
    * - ``in_valid`` high during core reset
      - ignored
    * - ``in_start`` and ``in_valid`` in the first cycle after the core reset ends
@@ -209,7 +209,7 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - RO
      - APB
      - 0
-     - bit 0: the core is out of reset; bit 1: ``CONFIG`` has reached the core
+     - bit 0: the core is out of reset; bit 1: the value now in ``CONFIG`` has reached the core (0 from a ``CONFIG`` write until then, and from a core reset until the core has taken the value again)
    * - 0x010
      - ``BLOCKS``
      - RO
@@ -342,5 +342,5 @@ in which the domain takes a transfer.
      - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does as soon as the core leaves reset
      - keeps running; core-domain registers answer with ``apb_pslverr`` while the core is in reset; ``STATE`` bit 0 falls
    * - ``presetn`` alone
-     - keeps decoding with the configuration it has
-     - registers return to their reset values; ``apb_pready`` is low while in reset; after reset the default ``CONFIG`` is sent to the core
+     - keeps decoding with the configuration it has; a ``CLEAR`` in flight acts if ``presetn`` falls after the ``pclk`` edge that ends the first cycle of its access phase, where its request leaves for the core, and not if it falls before that edge; it clears all four counters (and ``LAST_STATUS`` in ECO 2's layout) together or none
+     - registers return to their reset values; ``apb_pready`` is low while in reset; a transfer cut by the reset ends with ``apb_pslverr`` if the master keeps it; after reset the default ``CONFIG`` is sent to the core
