@@ -131,23 +131,25 @@ Cycle 0 of a block is the cycle in which its first beat is sampled. Its first ou
 is sampled by the receiver exactly 2,056 cycles later, and its 1,024 output beats follow on
 consecutive cycles, whatever the error count.
 
-Decoding starts a fixed number of cycles after the last input beat, when the last column
-update has been written. Decode issue stops at cycle ``ISSUE_STOP`` (1,968), chosen so that
-all flips still in the engines and queues are written before the drain reads the buffer and
-all syndrome updates are written before cycle 2,048, when the syndrome set passes to the
-next block's fill. The derivation is in `Issue, queues and flow control`_.
+Decoding starts 4 cycles after the last input beat (in cycle 1,027 when the beats come back to
+back), when the last column update has been written, and half-iteration 0 starts only if the
+last beat came in cycle 1,960 or earlier. Decode issue stops at cycle ``ISSUE_STOP`` (1,968),
+chosen so that all flips still in the engines and queues are written before the drain reads
+the buffer and all syndrome updates are written before cycle 2,048, when the syndrome set
+passes to the next block's fill. The derivation is in `Issue, queues and flow control`_.
 
 When the window closes while the rules would still make a step (the rest of a
 half-iteration, a stall step or a new half-iteration), the block ends *cut*. If the rules end
 decoding at that moment, the status gives that end and not a cut. When the window has
-closed before half-iteration 0 (a block completed by its last beat just before
-``ISSUE_STOP``), a block with nonzero syndromes ends cut with no half-iteration and a cut
-index of 0, and a block whose syndromes are all zero ends with success as usual. Every decode already issued is completed. Status then records the number of
-half-iterations started and the cut index, which is the index of the first active codeword
-of the last half-iteration that was not issued (256 if all were). The model reproduces a cut
-block from these two numbers: the last half-iteration decodes only active codewords below
-the cut index, and no stall step follows it unless the status counts one more. When the
-window closes exactly between steps, the half-iteration count and the stall count say where.
+closed before half-iteration 0, because the last beat came too late, a block with nonzero
+syndromes ends cut with no half-iteration and a cut index of 0, and a block whose syndromes
+are all zero ends with success as usual. Every decode already issued is completed. Status
+then records the number of half-iterations started and the cut index, which is the index of
+the first active codeword of the last half-iteration that was not issued (256 if all were).
+The model reproduces a cut block from these two numbers: the last half-iteration decodes only
+active codewords below the cut index, and no stall step follows it unless the status counts
+one more. When the window closes exactly between steps, the half-iteration count and the
+stall count say where.
 
 Data flow
 =========
@@ -238,8 +240,11 @@ Issue, queues and flow control
 ------------------------------
 
 Each syndrome macro has one read port, shared by issue and by update reads. At 4e-3 the first
-half-iteration asks for about 4.3 reads a cycle against four ports, so issue runs at about
-4 / (1 + u) codewords a cycle, where u is the number of cross updates per decode. Each macro
+half-iteration takes about 197 cycles for its 164 decodes (trial synthesis record in
+``runs/``), because issue is paced by the flip queues. Each data macro applies one flip every
+two cycles, and a flip in row r goes to macro (r / 16) mod 2. Since the scheduler issues only
+while every flip fits in its queue of 32, a half-iteration that makes F flips in one data
+macro lasts at least 2 (F - 32) cycles. Each syndrome macro
 has an update queue of 32 entries, which the scheduler counts as credits like the flip
 queues.
 
