@@ -158,8 +158,8 @@ follows the last beat of the previous one.
      - dropped; one input error
    * - ``in_valid`` low during a block
      - no beat; the fill continues later, and decoding starts later, so the block has a shorter issue window
-   * - block not complete when its fill closes (cycle 1,968 after its first beat)
-     - not decoded, output at its normal time with the incomplete status bit; unwritten words leave as zeros; one input error for the block, and each of its late beats is a beat without a block
+   * - block not complete when its fill closes (cycle 1,968 after its first beat); a beat in cycle 1,968 or later is late
+     - not decoded, output at its normal time with the status word 0x0000_0004 (the incomplete bit alone), so ``FAILED`` counts it; unwritten words leave as zeros; one input error for the block, and each of its late beats is a beat without a block
    * - ``in_valid`` high during core reset
      - ignored
    * - ``in_start`` and ``in_valid`` in the first cycle after the core reset ends
@@ -209,7 +209,7 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - RO
      - APB
      - 0
-     - bit 0: the core is out of reset; bit 1: ``CONFIG`` has reached the core
+     - bit 0: the core is out of reset; bit 1: the value now in ``CONFIG`` has reached the core (0 from a ``CONFIG`` write until then, and from a core reset until the core has taken the value again)
    * - 0x010
      - ``BLOCKS``
      - RO
@@ -311,10 +311,18 @@ edge comes at least 10 ns after the change. In test modes ``pclk`` is not used, 
 domain runs on shift group 3 of ``clk``.
 
 Memory BIST starts when ``test_mode`` and ``bist_en`` are both high and the core is out of
-reset. It runs a March C- test over all 14 macros in parallel and raises ``bist_done`` 2,571
-cycles later, with ``bist_fail`` high if any read differed from the expected value. Both
-outputs stay until ``bist_en`` falls, and are 0 outside BIST mode. A new run needs
-``bist_en`` low and then high again.
+reset. It runs a March C- test over all 14 macros in parallel. ``bist_done`` is high after the
+2,568th ``clk`` edge of the run, the first being the first edge with ``test_mode`` and
+``bist_en`` high and the core out of reset, and ``bist_fail`` is then high if any read differed
+from the expected value. The run takes one start cycle, 2,560 cycles of March C-
+(256 + 4 x 512 + 256) and seven more to finish the last compares and register the result.
+Both outputs stay until ``bist_en`` falls, and are 0 outside BIST mode. A new run needs
+``bist_en`` low for at least one ``clk`` edge and then high again. A core reset clears
+``bist_done`` and ``bist_fail``, and BIST runs again once the core leaves reset.
+
+On the return to functional mode after shift, capture or BIST, both domains must be reset
+before traffic. These modes overwrite flops and macros, and after a power-up in a test mode
+the APB domain may never have been reset.
 
 Resets
 ======
@@ -334,5 +342,5 @@ in which the domain takes a transfer.
      - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does as soon as the core leaves reset
      - keeps running; core-domain registers answer with ``apb_pslverr`` while the core is in reset; ``STATE`` bit 0 falls
    * - ``presetn`` alone
-     - keeps decoding with the configuration it has
-     - registers return to their reset values; ``apb_pready`` is low while in reset; after reset the default ``CONFIG`` is sent to the core
+     - keeps decoding with the configuration it has; a ``CLEAR`` in flight acts if ``presetn`` falls after the ``pclk`` edge that ends the first cycle of its access phase, where its request leaves for the core, and not if it falls before that edge; it clears all four counters (and ``LAST_STATUS`` in ECO 2's layout) together or none
+     - registers return to their reset values; ``apb_pready`` is low while in reset; a transfer cut by the reset ends with ``apb_pslverr`` if the master keeps it; after reset the default ``CONFIG`` is sent to the core
