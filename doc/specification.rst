@@ -231,10 +231,12 @@ caused it, or failure.
 The update network takes each accepted flip at position j of codeword x and adds H(x) to
 cross codeword j by read-modify-write, through one queue of 32 entries per syndrome macro.
 An entry holds the word, the half and the index x, and the parity-check column is looked up
-when the entry leaves the queue. Each write covers one half of a word. An update whose word
-is still in the read-modify-write pipeline takes the value being written, since the macro
-returns the old contents in the cycle of a write. It sets the cross flag from
-the value it writes and passes the flip to the output.
+when the entry leaves the queue. Each write covers one half of a word. The head of a queue is
+read in a cycle in which issue leaves the port free, modified in the next cycle and written in
+the one after. Since the macro returns the old contents in the cycle of a write, an update read
+while an earlier update of its word is being modified takes the value that the earlier one
+writes. A head whose word is in the write stage waits until that write is done. Each update
+sets the cross flag from the value it writes and passes the flip to the output.
 
 Issue, queues and flow control
 ------------------------------
@@ -247,6 +249,16 @@ while every flip fits in its queue of 32, a half-iteration that makes F flips in
 macro lasts at least 2 (F - 32) cycles. Each syndrome macro
 has an update queue of 32 entries, which the scheduler counts as credits like the flip
 queues.
+
+Updates to one word are not merged: every accepted flip is a read-modify-write of its own.
+With the wait for the write stage, a queue whose entries all go to one word writes two
+updates in four cycles, and one whose entries alternate between two words of its macro writes
+two in three cycles, against one a cycle for words further apart. Where most cross updates of
+a half-iteration fall in one or two words of one macro, the update queue then paces issue
+below the flip queues' pace. A column half-iteration whose decodes all flip rows 20 and 36
+(both in syndrome macro 0) issues 102 decodes in its first 300 cycles, where the flip queues
+allow at least 141, and the same block with rows 20 and 37 issues 156. Merging, which would
+fold such updates into one read-modify-write, is an open item of the design.
 
 Each flip is applied to the decoding buffer by a read and a write of a single-port macro,
 two cycles, through a flip queue of 32 entries in front of each of the buffer's two macros.

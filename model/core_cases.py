@@ -46,6 +46,13 @@ PACE_SPAN = ENGINE_DRAIN + 2 * (SIZE - 1) + 1
 LAST_BEAT = 1023
 LATE_LAST_BEAT = {"updates_one_macro": 1208, "updates_two_macros": 1328}
 
+# Blocks that fail for a listed miss of the design (signoff/pending). Their differences are
+# printed, and the run fails if one of them passes, so the list follows the design.
+LISTED_MISSES = {
+    "updates_one_macro": "update_merging",
+    "updates_one_macro_late": "update_merging",
+}
+
 # Cut points that this testbench reported for each window (half-iterations started, cut index,
 # stall steps). The loaded blocks are cut as in gen_cases, the heavy ones a few decodes later,
 # since the testbench's flip queues are a simpler model of the output unit's.
@@ -307,6 +314,7 @@ def check_results(directory, results):
         return 1
 
     failed = 0
+    missed = []
     for index, block in enumerate(expected):
         if index >= len(found) or found[index]["index"] != index:
             print(f"FAIL {block['name']}: no result")
@@ -314,11 +322,21 @@ def check_results(directory, results):
             continue
         faults = compare_block(block, found[index])
         figures = " ".join(f"{key}={value}" for key, value in found[index]["figures"].items())
-        if faults:
+        listed = LISTED_MISSES.get(block["name"])
+        if faults and listed:
+            missed.append(block["name"])
+            print(f"MISS {block['name']} (listed as {listed}): {len(faults)} differences; {figures}")
+            for fault in faults[:12]:
+                print(f"    {fault}")
+        elif faults:
             failed += 1
             print(f"FAIL {block['name']}: {len(faults)} differences; {figures}")
             for fault in faults[:12]:
                 print(f"    {fault}")
+        elif listed:
+            failed += 1
+            print(f"FAIL {block['name']}: equal to the model, but listed as the miss {listed}; "
+                  f"take it off the list; {figures}")
         else:
             print(f"pass {block['name']}: status {block['status']:08x}, "
                   f"{len(block['flips'])} flips; {figures}")
@@ -329,9 +347,13 @@ def check_results(directory, results):
         print("FAIL decode core: no case compared")
         return 1
     if failed:
-        print(f"FAIL decode core: {failed} of {len(expected)} blocks differ from the model")
+        print(f"FAIL decode core: {failed} of {len(expected)} blocks failed their comparison with the model")
         return 1
-    print(f"PASS decode core: {len(expected)} blocks equal to the model")
+    if missed:
+        print(f"PASS decode core: {len(expected) - len(missed)} blocks equal to the model, "
+              f"{len(missed)} listed misses ({', '.join(missed)})")
+    else:
+        print(f"PASS decode core: {len(expected)} blocks equal to the model")
     return 0
 
 

@@ -1,3 +1,4 @@
+import os
 import random
 
 import numpy as np
@@ -68,3 +69,13 @@ def test_pace_blocks_put_one_flip_into_each_data_macro():
     macros = {name: {core_cases.syndrome_place(ROWS, row)[0] for row in rows}
               for name, rows in core_cases.PACE_ROWS.items()}
     assert macros == {"updates_one_macro": {0}, "updates_two_macros": {0, 1}}
+
+
+def test_listed_misses_name_cases_and_pending_rows():
+    """Each block listed as a miss is a case of the bench, under a row of the pending list."""
+    names = {case[0] for case in core_cases.case_blocks(SPECIFIED.engines)}
+    with open(os.path.join(os.path.dirname(core_cases.__file__), "..", "signoff", "pending")) as handle:
+        rows = {line.split()[0] for line in handle if line.strip()}
+    for name, row in core_cases.LISTED_MISSES.items():
+        assert name in names
+        assert row in rows
