@@ -342,5 +342,5 @@ in which the domain takes a transfer.
      - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does as soon as the core leaves reset
      - keeps running; core-domain registers answer with ``apb_pslverr`` while the core is in reset; ``STATE`` bit 0 falls
    * - ``presetn`` alone
-     - keeps decoding with the configuration it has; a ``CLEAR`` in flight acts if ``presetn`` falls after the ``pclk`` edge that ends the first cycle of its access phase, where its request leaves for the core, and not if it falls before that edge; it clears all four counters (and ``LAST_STATUS`` in ECO 2's layout) together or none
+     - keeps decoding with the configuration it has; a ``CLEAR`` in flight may act or not; it clears all four counters (and ``LAST_STATUS`` in ECO 2's layout) together or none
      - registers return to their reset values; ``apb_pready`` is low while in reset; a transfer cut by the reset ends with ``apb_pslverr`` if the master keeps it; after reset the default ``CONFIG`` is sent to the core
