@@ -70,6 +70,7 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_CLOCKS ?= clk pclk
 EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 3600
 EQUIV_LIBS = $(foreach flavor,RVT LVT SLVT,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
@@ -84,6 +85,15 @@ EQUIV_REMOVED_PORTS ?=
 EQUIV_STRIP = BEGIN { @ports = split " ", $$ENV{PORTS} } \
 	s{^(module\b.*?\);)}{$$head = $$1; for $$port (@ports) { $$head =~ s/\b\Q$$port\E\b\s*,\s*//; $$head =~ s/,\s*\b\Q$$port\E\b(\s*\))/$$1/ } $$head}se; \
 	for $$port (@ports) { s/\boutput\s+((?:\[[^\]]*\]\s*)?)\Q$$port\E\s*;/wire $$1$$port;/ }
+
+# The settings for a netlist of the layout, given to make equiv: functional
+# mode, guided by the stages of the synthesis that the layout started from.
+# A fault deep in the pipeline leaves the search without an answer until
+# its budget runs out, so these proofs stop at 600 s, some 30 times what a
+# pass takes, to keep a failing CI run short.
+EQUIV_LAYOUT_BUDGET_S ?= 600
+EQUIV_LAYOUT = EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out EQUIV_HINTS=$(dir $(NETLIST))stages \
+	EQUIV_BUDGET_S=$(EQUIV_LAYOUT_BUDGET_S)
 
 comma := ,
 empty :=
@@ -118,7 +128,7 @@ equiv: $(EQUIV_NETLIST)
 		echo "report_json: '$$folder/report.json'"; \
 		echo "log_file: '$$folder/equiv.log'"; \
 		echo "threads: $(EQUIV_THREADS)"; \
-		echo "budget_wall_s: 3600"; \
+		echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	} > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_EXE) --config $(EQUIV_DIR)/job.yaml > $(EQUIV_DIR)/run.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/run.log; exit 1; }
