@@ -343,6 +343,28 @@ path-list:
 	python3 scripts/path_list.py $(PATHS_OUT)/paths.tsv --kinds $(PATHS_OUT)/paths_kinds.tsv \
 	  --title '$(PATHS_TITLE)' --output $(PATHS_OUT)/summary.rst
 
+# Equivalence of a layout stage's netlist with the RTL, in functional mode
+# EQUIV_STAGE names the database (4_stitch, 5_place, 8_route and so on), and
+# its netlist is written without the cells that have no signal pin. The
+# router may put a comment line ahead of the module header, from which the
+# equivalence rule takes the scan outputs, so that line is dropped.
+.PHONY: equiv-stage equiv-placed
+EQUIV_STAGE ?= 5_place
+STAGE_EQUIV := $(PNR)/equiv_$(EQUIV_STAGE)
+
+equiv-placed:
+	+$(MAKE) --no-print-directory equiv-stage EQUIV_STAGE=5_place
+
+equiv-stage: $(STAGE_EQUIV)/netlist/$(EQUIV_STAGE).v
+	+$(MAKE) --no-print-directory equiv $(EQUIV_LAYOUT) EQUIV_NETLIST=$< EQUIV_DIR=$(STAGE_EQUIV)
+
+$(STAGE_EQUIV)/netlist/$(EQUIV_STAGE).v: $(call content,stage_netlist,flow/stage_netlist.tcl $(FLOW_COMMON)) \
+		$(PNR)/$(EQUIV_STAGE).odb
+	@mkdir -p $(@D) $(LOGS)
+	NETLIST_INPUT=$(PNR)/$(EQUIV_STAGE).odb NETLIST_FILE=$(STAGE_EQUIV)/written.v \
+	  $(PNR_EXE) -exit flow/stage_netlist.tcl 2>&1 | tee $(LOGS)/netlist_$(EQUIV_STAGE).log
+	sed '1{/^\/\//d}' $(STAGE_EQUIV)/written.v > $@
+
 # Spare cells of the final layout: counts, and none joined to the function
 .PHONY: check-spares
 check-spares: $(FINAL).odb
