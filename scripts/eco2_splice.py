@@ -770,7 +770,23 @@ def prepare(args):
     frozen = set(args.frozen_layers.split(",")) if args.frozen_layers else set()
 
     route_layers = set(args.route_layers.split(","))
-    releases = read_places(args.releases) if args.releases else {}
+    releases = read_places(args.releases) if args.releases else defaultdict(list)
+
+    # Kept wiring over a new pin
+    # The router reaches an M1 input pin from an M2 track above it. A net that
+    # loses pins keeps the wire that runs past them, as a spare's tie net does
+    # from input to input, and that M2 can still cross a pin that the patch
+    # joins. With a neighbour's wires on the other tracks the pin then has no
+    # access point, and the first route stops. Such a net gives way over
+    # every new pin, and its cut pieces are joined again by the route.
+    new_pins = {pin for _, added, _ in nets.values() for pin in added if pin[0] != "PIN"}
+    for name, (kind, added, removed) in sorted(nets.items()):
+        if kind != "lose":
+            continue
+        for pin in sorted(new_pins):
+            releases[name] += [("M2", box) for layer, box in pin_shapes(pin, places, library)
+                               if layer == "M1"]
+
     keepouts = []
     trimmed_blocks = {}
     trims = {}
