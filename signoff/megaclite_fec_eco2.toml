@@ -55,12 +55,8 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word addressed and CONFIG and CLEAR use bits 0 to 2 and 4 to 6 only"
 
-# Lockup latches of the scan chains, inserted after the tree only where a step
-# between two branches of one shift group fails shift hold at FF
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latch on a chain step between two clock branches of one group that fails shift hold at FF before repair (reports/scan_lockups.rpt of the layout)"
+# The layout needs no lockup latch (reports/scan_lockups.rpt of the
+# layout), so no latch is allowed
 
 # Bumps of the 50 um checkerboard over the block, as the power grid script places them
 [power.sources]
