@@ -7,6 +7,8 @@ module fec_periphery_tb;
   localparam real TEST_HALF_NS = 0.625;
   localparam real PCLK_HALF_NS = 5.0;
   localparam real ANSWER_DELAYS [4] = '{1.0, 4.0, 7.0, 8.5};
+  localparam real CORE_RESET_LEADS [16] = '{0.5, 1.5, 2.5, 3.5, 4.5, 5.5, 6.5, 6.75, 7.0, 7.25, 7.5, 7.75, 8.0, 9.0,
+                                            10.5, 12.0};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -784,6 +786,263 @@ module fec_periphery_tb;
     end
   endtask
 
+  // CONFIG crossing. The core takes config_sent_rows and config_sent_cols without a
+  // synchronizer, so they must hold while config_req_core and config_ack differ. A toggle
+  // of config_req stays outstanding from the core edge that first sees it until the core
+  // loads, or until an edge in reset, where it is dropped without a load. The core may
+  // load only while a toggle is outstanding, and one toggle at most may be outstanding.
+  // Watched for the whole run.
+  int         config_toggles;
+  int         config_loads;
+  int         config_sent_changes;
+  logic       config_req_seen;
+  logic [5:0] config_sent_seen;
+  logic       config_request_last;
+  logic [5:0] config_sent_last;
+  bit         config_outstanding;
+  bit         config_mark;
+  realtime    config_marked_toggle;
+  string      config_trial = "outside the CONFIG trials";
+  bit         core_in_reset;
+  realtime    core_reset_time;
+  realtime    core_exit_time;
+
+  always @(u_regs.config_req) begin
+    if (!$isunknown({config_req_seen, u_regs.config_req})) begin
+      config_toggles++;
+      if (config_mark) begin
+        config_marked_toggle = $realtime;
+        config_mark = 1'b0;
+      end
+    end
+    config_req_seen = u_regs.config_req;
+  end
+
+  always @(u_regs.config_sent_rows or u_regs.config_sent_cols) begin : config_sent_watch
+    logic [5:0] sent;
+    sent = {u_regs.config_sent_rows, u_regs.config_sent_cols};
+    if (!$isunknown({config_sent_seen, sent}) && sent != config_sent_seen) begin
+      config_sent_changes++;
+      if (!$isunknown({u_regs.config_req_core, u_regs.config_ack})) begin
+        check(u_regs.config_req_core == u_regs.config_ack,
+              $sformatf("%s: config_sent went from K %0d L %0d to K %0d L %0d while the core may load it (config_req_core %b, config_ack %b)",
+                        config_trial, config_sent_seen[5:3], config_sent_seen[2:0], sent[5:3], sent[2:0],
+                        u_regs.config_req_core, u_regs.config_ack));
+      end
+    end
+    config_sent_seen = sent;
+  end
+
+  // Values just before each core edge against those just after it
+  always @(posedge u_regs.clk_group[3]) begin : config_core_edge
+    realtime    edge_time;
+    logic       reset_n;
+    logic       request;
+    logic       acknowledge;
+    logic [5:0] sent;
+    logic [5:0] stall;
+    edge_time = $realtime;
+    reset_n = u_regs.rst_n;
+    request = u_regs.config_req_core;
+    acknowledge = u_regs.config_ack;
+    sent = {u_regs.config_sent_rows, u_regs.config_sent_cols};
+    stall = {stall_rows, stall_cols};
+    #0.1;
+    if (!$isunknown({reset_n, request, acknowledge, config_request_last})) begin
+      // The same rule as the watch above, which would miss a pclk edge in this core edge's time step
+      if (request != acknowledge) begin
+        check(sent === config_sent_last && {u_regs.config_sent_rows, u_regs.config_sent_cols} === sent,
+              $sformatf("%s: config_sent K %0d L %0d at the last core edge, K %0d L %0d at this one, K %0d L %0d after it, while the core may load it",
+                        config_trial, config_sent_last[5:3], config_sent_last[2:0], sent[5:3], sent[2:0],
+                        u_regs.config_sent_rows, u_regs.config_sent_cols));
+      end
+
+      if (request != config_request_last) begin
+        check(!config_outstanding,
+              $sformatf("%s: a second CONFIG request toggle reached the core before it answered the first",
+                        config_trial));
+        config_outstanding = 1'b1;
+      end
+
+      if (!reset_n) begin
+        if (!core_in_reset) begin
+          core_reset_time = edge_time;
+        end
+        core_in_reset = 1'b1;
+        config_outstanding = 1'b0;
+      end
+      else begin
+        if (core_in_reset) begin
+          core_exit_time = edge_time;
+        end
+        core_in_reset = 1'b0;
+        if (u_regs.config_ack !== acknowledge || {stall_rows, stall_cols} !== stall) begin
+          config_loads++;
+          check(config_outstanding,
+                $sformatf("%s: core loaded K %0d L %0d with no CONFIG request toggle outstanding", config_trial,
+                          stall_rows, stall_cols));
+          check({stall_rows, stall_cols} === sent,
+                $sformatf("%s: core loaded K %0d L %0d while config_sent held K %0d L %0d", config_trial,
+                          stall_rows, stall_cols, sent[5:3], sent[2:0]));
+          config_outstanding = 1'b0;
+        end
+      end
+    end
+    config_request_last = request;
+    config_sent_last = sent;
+  end
+
+  // Polls STATE until both bits are set. Whenever bit 1 is set, the core must hold the
+  // value now in CONFIG.
+  task automatic expect_config_reached(input logic [31:0] value, input string what);
+    logic [31:0] state;
+    bit          state_error;
+    int          reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATE, state, state_error);
+      reads++;
+      check(!state_error, $sformatf("%s: STATE read ended with pslverr", what));
+      if (state[1]) begin
+        check(stall_rows == value[2:0] && stall_cols == value[6:4],
+              $sformatf("%s: STATE %h with stall K %0d L %0d, CONFIG %h", what, state, stall_rows, stall_cols,
+                        value));
+      end
+    end while (state != 32'd3 && reads < 50);
+    check(state == 32'd3, $sformatf("%s: STATE %h after %0d reads", what, state, reads));
+    expect_read(ADDR_CONFIG, value, $sformatf("%s: CONFIG", what));
+    check(stall_rows == value[2:0] && stall_cols == value[6:4],
+          $sformatf("%s: stall K %0d L %0d, CONFIG %h", what, stall_rows, stall_cols, value));
+  endtask
+
+  // One CONFIG write, and a second if needed, leaves an odd number of transfers behind
+  task automatic config_request_at_one(input logic [31:0] value);
+    apb_write(ADDR_CONFIG, value, error);
+    expect_config_reached(value, $sformatf("%s, before", config_trial));
+    if (u_regs.config_req !== 1'b1) begin
+      apb_write(ADDR_CONFIG, value, error);
+      expect_config_reached(value, $sformatf("%s, before", config_trial));
+    end
+  endtask
+
+  // A short core reset with the request toggle at 1. The APB side sends a CONFIG write, or
+  // takes its first edge in reset, at the pclk edge that comes lead ns after rst_n falls.
+  task automatic config_near_core_exit(input bit apb_reset, input real lead, input logic [31:0] value,
+                                       output bit during_reset);
+    realtime     start_time;
+    realtime     event_time;
+    real         offset;
+    logic [31:0] expected;
+    logic [31:0] state;
+
+    config_trial = $sformatf("%s, core reset %0.2f ns ahead", apb_reset ? "APB reset" : "CONFIG write", lead);
+    config_request_at_one(32'h0000_0014);
+    check(u_regs.config_req === 1'b1, $sformatf("%s: request toggle at %b before the trial", config_trial,
+                                                u_regs.config_req));
+    start_time = $realtime;
+    config_mark = !apb_reset;
+    fork
+      if (!apb_reset) begin
+        apb_write(ADDR_CONFIG, value, error);
+        check(!error, $sformatf("%s: CONFIG write error", config_trial));
+      end
+      else begin
+        repeat (2) @(posedge pclk);
+        #(2 * PCLK_HALF_NS - 0.5);
+        presetn = 1'b0;
+        @(posedge pclk);
+        event_time = $realtime;
+        repeat (3) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        #(4 * PCLK_HALF_NS - lead);
+        check(u_regs.config_req === 1'b1 && u_regs.config_req_core === 1'b1,
+              $sformatf("%s: request toggle not at 1 as the core reset falls", config_trial));
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        @(posedge core_rst_n);
+        repeat (2) @(posedge clk);
+        #0.5;
+      end
+    join
+
+    // STATE bit 1 is 0 in the first cycle after the APB reset, since the default waits to be sent
+    if (apb_reset) begin
+      @(posedge apb_rst_n);
+      #1;
+      apb_psel = 1'b1;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_STATE;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+      @(posedge pclk);
+      state = apb_prdata;
+      check(apb_pready && !apb_pslverr && state[1] == 1'b0,
+            $sformatf("%s: STATE %h in the first cycle after the APB reset", config_trial, state));
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      expected = 32'h0000_0033;
+    end
+    else begin
+      event_time = config_marked_toggle;
+      check(!config_mark, $sformatf("%s: the write was never sent", config_trial));
+      expected = value;
+    end
+    check(core_exit_time > start_time && core_reset_time > start_time,
+          $sformatf("%s: the core saw no edge in reset", config_trial));
+
+    expect_config_reached(expected, config_trial);
+    during_reset = (event_time >= core_reset_time) && (event_time < core_exit_time);
+    offset = (event_time - core_exit_time);
+    $display("%s: %s %0.2f ns %s the core's first edge out of reset%s, CONFIG %h, stall K %0d L %0d",
+             config_trial, apb_reset ? "first APB edge in reset" : "sent", offset < 0.0 ? -offset : offset,
+             offset < 0.0 ? "before" : "after", during_reset ? ", inside the core reset" : "", expected, stall_rows,
+             stall_cols);
+    config_trial = "outside the CONFIG trials";
+  endtask
+
+  // The lead sweeps the APB side's change from before the core reset to after its exit
+  task automatic test_config_across_core_reset();
+    logic [31:0] values [4];
+    int          toggles;
+    int          loads;
+    int          changes;
+    int          sends_in_reset;
+    int          apb_resets_in_reset;
+    bit          during_reset;
+
+    values = '{32'h0000_0040, 32'h0000_0021, 32'h0000_0004, 32'h0000_0012};
+    toggles = config_toggles;
+    loads = config_loads;
+    changes = config_sent_changes;
+    sends_in_reset = 0;
+    apb_resets_in_reset = 0;
+    foreach (CORE_RESET_LEADS[i]) begin
+      config_near_core_exit(1'b0, CORE_RESET_LEADS[i], values[i % 4], during_reset);
+      sends_in_reset += during_reset;
+    end
+    foreach (CORE_RESET_LEADS[i]) begin
+      config_near_core_exit(1'b1, CORE_RESET_LEADS[i], 32'd0, during_reset);
+      apb_resets_in_reset += during_reset;
+    end
+
+    toggles = config_toggles - toggles;
+    loads = config_loads - loads;
+    changes = config_sent_changes - changes;
+    check(toggles > 0 && loads > 0 && changes > 0,
+          $sformatf("CONFIG crossing trials saw %0d toggles, %0d loads, %0d field changes", toggles, loads, changes));
+    check(sends_in_reset > 0 && apb_resets_in_reset > 0,
+          $sformatf("CONFIG crossing trials: %0d sends and %0d APB resets inside a core reset", sends_in_reset,
+                    apb_resets_in_reset));
+    $display("CONFIG crossing trials: %0d toggles, %0d loads, %0d field changes, %0d sends and %0d APB resets inside a core reset",
+             toggles, loads, changes, sends_in_reset, apb_resets_in_reset);
+  endtask
 
   // Each CONFIG write flips the transfer toggle, so calls with one and with two
   // writes catch the APB reset with the toggle at either level
@@ -1051,6 +1310,7 @@ module fec_periphery_tb;
       test_long_counts();
       test_core_reset();
       test_core_reset_in_answer();
+      test_config_across_core_reset();
       test_apb_reset(1);
       test_apb_reset(2);
       test_apb_reset_in_access();
