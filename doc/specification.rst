@@ -461,6 +461,17 @@ spread by word land in equal quarters.
 asynchronously and released through a two-stage reset synchronizer of its own domain. The
 logic itself uses synchronous resets, because no ASAP7 scan flop has an asynchronous one.
 
+Between the domains only the toggles of two handshakes, ``core_up`` and the loaded flag of
+``CONFIG`` pass through synchronizers. The fields of a request (``CONFIG``, the fetch index
+and clear) and the fetched answer (``fetch_data``, ``fetch_error``) cross without one, because
+their own side holds them from the toggle until the other side has answered it. A reset of
+either domain must keep that promise. In core reset each acknowledge follows its request
+without a load, so the core leaves reset with no request pending and acts only on a new
+toggle, and ``fetch_error`` changes only when a fetch is taken, so an answer still crossing
+stays as served. The APB reset keeps a request and its fields while they are still crossing
+to a core seen out of reset. After either reset the APB side sends ``CONFIG`` again once it
+sees the core out of reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -891,23 +902,24 @@ step that fails shift hold at FF before hold repair.
 The 1 GHz grade
 ===============
 
-Revision 3.0 is a second implementation of revision 2.1's base RTL, unchanged, with the core
-clock at 1.000 GHz. The clock is still the stream's rate divided by the 64-bit input width,
+The 1 GHz grade is a second implementation of the base RTL, unchanged, with the core clock
+at 1.000 GHz. It was first laid out from revision 2.1 as revision 3.0, and is now laid out
+from revision 3.1. The clock is still the stream's rate divided by the 64-bit input width,
 so the grade serves streams up to 64.0 Gb/s with beats back to back, a fifth more than
-53.125 Gb/s. Function, block timing in cycles and ``ID`` (0x4D46_0100) are those of
-revision 2.1. Software cannot tell the two grades apart, and it is the chip that knows which
-one it carries. The grade keeps the outline, pins, pin order, M7 bands, power grid and bump
-alignment, and its top module and GDS top cell are ``megaclite_fec`` as well. It is laid
-out from revision 2.1's synthesized netlist with the same scripts by ``make GRADE=1ghz`` in
-``build/1ghz``, so layout alone closes the shorter period, and it is signed off
-by ``signoff/megaclite_fec_1ghz.toml`` as ``megaclite_fec_1ghz-func`` and
+53.125 Gb/s. Function, block timing in cycles and ``ID`` (0x4D46_0100) are those of the base.
+Software cannot tell the two grades apart, and it is the chip that knows which one it
+carries. The grade keeps the outline, pins, pin order, M7 bands, power grid and bump
+alignment, and its top module and GDS top cell are ``megaclite_fec`` as well. It is laid out
+from the base's synthesized netlist with the same scripts by ``make GRADE=1ghz`` in
+``build/1ghz``, so layout alone closes the shorter period, and it is signed off by
+``signoff/megaclite_fec_1ghz.toml`` as ``megaclite_fec_1ghz-func`` and
 ``megaclite_fec_1ghz-shift``. The spare cells and the revision field are placed and checked
-as in revision 2.1, and the grade takes metal-only changes too.
+as in the base, and the grade takes metal-only changes too.
 
-No RTL change is planned. A path that implementation cannot meet is reported with its unit
-and logic depth. If an RTL change turns out to be needed, it keeps the cycle behaviour and the
-locked testbench, and it applies to both grades, which are then laid out and signed off
-again.
+A path that implementation cannot meet is reported with its unit and logic depth. An RTL
+change keeps the cycle behaviour and the locked testbench, and it applies to both grades,
+which are then laid out and signed off again. Revision 3.1 is such a change, and both grades
+are now laid out from its one synthesized netlist.
 
 Clock and stream rate
 ---------------------
@@ -1008,3 +1020,14 @@ The locked testbench and its case files run as they stand, with ``+period_ns=1.0
 run, and the workload run's throughput reads 64.0 Gb/s. The collision run
 (``test=apb,clear_collision``) clocks ``pclk`` at nine core periods, which is 111 MHz in the
 grade's bench, above the interface's 100 MHz. That run checks function only.
+
+Revision 3.1
+============
+
+Revision 3.1 makes both resets keep the promise of the crossings (Clocks, resets and modes)
+and moves the scheduler's 12-bit flip count from shift group 0 to group 1, which the per-bump
+group check of its placement needed. Function, cycle behaviour, ports and ``ID``
+(0x4D46_0100, which the locked testbench reads) are those of revision 2.1, so software cannot
+tell the revisions apart. The base, ECO 2 on the base's routed database and the 1 GHz grade
+are laid out from revision 3.1's netlist with the same scripts, and the run record of
+revision 3.1 in ``runs/`` gives the causes and the figures.
