@@ -13,6 +13,20 @@ The behaviour at the ports and registers is in *Megaclite-FEC interface*, and th
 block timing and modes are in *Megaclite-FEC decoder slice*. These notes cover what the chip
 has to provide around the block.
 
+Changes in revision 3.1
+=======================
+
+Revision 3.1 mends two clock crossings that a reset could break (*Megaclite-FEC decoder
+slice*, Revision 3.1). The base, ECO 2 and the 1 GHz grade are laid out again from its
+netlist, so every hand-off view is new, base layers included: ECO 2 is a metal-only change
+of revision 3.1's base, not of a wafer made to revision 2.1's. Outline, pins, pin order,
+layers, M7 bands, power grid and bump alignment rule are those of release 3.0, the function
+at the ports is unchanged, and ``ID`` reads as before (0x4D46_0100, and 0x4D46_0101 on ECO 2),
+so the chip cannot tell revision 3.1 from revision 2.1 by ``ID``. In the base ``clk`` reaches
+the registers at a mean of 449 ps at SS and 244 ps at FF, and ``pclk`` at 188 ps and 100 ps;
+in the 1 GHz grade ``clk`` at 410 ps and 227 ps. The hand-off SDC and the timing models of each
+layout give its own figures, from the sign-off of revision 3.1 (``runs/revision_3_1.rst``).
+
 Changes in release 3.0
 ======================
 
@@ -130,9 +144,9 @@ group 3 of ``clk`` and ``pclk`` is not used.
 Both clocks enter as ideal clocks at their ports, and the block's own trees take them to the
 registers. The port budgets in the table above do not count from the port. They count from
 the clock at one register near the mean arrival of that clock's registers, which the
-hand-off SDC names with ``-reference_pin`` and whose arrival its header gives. In the
-released layout ``clk`` reaches its registers at a mean of 420 ps at SS and 228 ps at FF,
-and ``pclk`` at 186 ps and 99 ps. The chip balances the equalizer's and the framer's clocks
+hand-off SDC names with ``-reference_pin`` and whose arrival its header gives. In revision
+3.1's base ``clk`` reaches its registers at a mean of 449 ps at SS and 244 ps at FF, and
+``pclk`` at 188 ps and 100 ps. The chip balances the equalizer's and the framer's clocks
 to that insertion delay, and the Liberty models include it in their arcs.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each can be asserted at any
