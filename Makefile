@@ -198,7 +198,8 @@ $(PNR)/megaclite_fec_place.png: $(call content,megaclite_fec_place,scripts/draw_
 
 # IR maps of both power variants, from the voltage reports of their sign-off runs.
 # The final DEF must be the one that sign-off analysed, and the script stops if
-# the report names instances that it does not have.
+# the report names instances that it does not have. The rules are static, so a
+# missing report stops make instead of leaving an older map in place.
 .PHONY: ir-maps
 SIGNOFF_RUNS ?= build/signoff
 IR_STEM := doc/ir/$(if $(GRADE),$(GRADE)_)
@@ -211,10 +212,10 @@ IR_GRADE := $(if $(GRADE),1 GHz grade$(comma),)
 
 ir-maps: $(IR_MAPS)
 
-$(IR_STEM)%_vdd.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+$(filter %_vdd.png,$(IR_MAPS)): $(IR_STEM)%_vdd.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VDD.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
 	$(IR_MAP) $< $@ --title "VDD drop,$(if $(GRADE), $(IR_GRADE),) $(IR_TITLE_$*)"
 
-$(IR_STEM)%_vss.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
+$(filter %_vss.png,$(IR_MAPS)): $(IR_STEM)%_vss.png: $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)-%/ir/VSS.voltage.csv $(call content,ir_map,scripts/ir_map.py scripts/draw_layout.py scripts/check_floorplan.py)
 	$(IR_MAP) $< $@ --title "VSS drop,$(if $(GRADE), $(IR_GRADE),) $(IR_TITLE_$*)"
 
 # Shift group flop counts on the synthesized netlist
