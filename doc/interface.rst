@@ -339,7 +339,7 @@ in which the domain takes a transfer.
      - Core domain
      - APB domain
    * - ``rst_n`` alone
-     - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does as soon as the core leaves reset
+     - every block in flight is lost; ``out_valid`` stays low; input beats are ignored until two ``clk`` cycles after ``rst_n`` rises; counters clear; configuration returns to K = 3, L = 3 until the APB domain sends ``CONFIG`` again, which it does once it sees the core out of reset, a few ``pclk`` cycles later
      - keeps running; core-domain registers answer with ``apb_pslverr`` while the core is in reset; ``STATE`` bit 0 falls
    * - ``presetn`` alone
      - keeps decoding with the configuration it has; a ``CLEAR`` in flight may act or not; it clears all four counters (and ``LAST_STATUS`` in ECO 2's layout) together or none
