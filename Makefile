@@ -18,6 +18,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 GRADE ?=
 ifeq ($(GRADE),1ghz)
 BUILD := build/1ghz
+# The router's results depend on its thread count, and the grade's layout was
+# signed off at 6 threads
+THREADS := 6
 FUNC_SDC := constraints/func_1ghz.sdc
 SIGNOFF_CONFIG := signoff/megaclite_fec_1ghz.toml
 SIGNOFF_NAME := megaclite_fec_1ghz
