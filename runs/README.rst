@@ -485,3 +485,36 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,173 base, 8,269 grade
      - release_3_0.rst
+   * - Update merging candidate: blocks with every cross update in one syndrome macro
+       corrected, locked case cut block 2 moves (0x10E7_3052 to 0x10E8_0052), not committed
+     - 18b87e5 (base RTL)
+     - synthesis, decode core unit testbench, locked testbench
+     -
+     -
+     -
+     -
+     -
+     - 51,387 cells against 46,937
+     - update_merging.rst
+   * - CI of the fetch mend: FAIL per-bump group check at placement (c4r1 VSS, group 0 at
+       30.7% of 374 flops)
+     - f7a22de
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - revision_3_1.rst
+   * - Revision 3.1, base, ECO 2 and 1 GHz grade, sign-off with ``--record``: SIGNOFF PASS
+       for all three in both variants
+     - 5e27eae
+     - GDS and sign-off, both grades and ECO 2
+     - +0.1835 base, +0.1810 ECO 2, +0.1136 grade (func; BIST +0.1021 and +0.0905)
+     - 0
+     - +0.0109 base and ECO 2, +0.0099 grade
+     - 1,030 edges over the reserve base, 492 grade, 0 short of tracks
+     - 0
+     - 8,304 base, 8,363 grade
+     - revision_3_1.rst
