@@ -248,7 +248,8 @@ high. Registers of the core domain are fetched across the clock crossing, and
      - writing 1 to bit 0 clears the four counters, and ``LAST_STATUS`` in ECO 2's layout; reads 0
 
 ``ID`` is a constant. Its metal revision is set by wiring in the metal layers rather than held
-in a register, and it tells software which of release 2.1's two layouts it talks to.
+in a register, and it tells software whether it talks to a base layout or to ECO 2's. It does
+not tell revision 3.1 from revision 2.1, nor the 1 GHz grade from the base.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +262,8 @@ in a register, and it tells software which of release 2.1's two layouts it talks
      - 0x4D4601
    * - 7:0
      - metal revision
-     - 0 in revision 2.1's base (and in release 2.0), 1 in release 2.1's ECO layout (ECO 2)
+     - 0 in the base layouts of revisions 2.1 and 3.1 and in the 1 GHz grade (and in release
+       2.0), 1 in the ECO 2 layouts
 
 Counters saturate at 0xFFFF_FFFF. Every counter changes on the core clock when a block's
 first beat leaves (``BLOCKS``, ``FAILED``, ``FLIPS``, ``LAST_STATUS``) or when an input
@@ -281,9 +283,9 @@ Access rules:
   earlier is cleared, and an event one core cycle later is counted after the clear. This is
   the rule from release 1.1 (ECO 1); in release 1.0 the clear won in that cycle and the event
   was not counted.
-* In revision 2.1's base layout, as in release 2.0, a ``CLEAR`` leaves ``LAST_STATUS`` as it
-  is.
-* ECO 2 changes this in release 2.1's ECO layout (``ID`` bits 7:0 = 1). A ``CLEAR`` also
+* In the base layouts and the 1 GHz grade, as in release 2.0, a ``CLEAR`` leaves
+  ``LAST_STATUS`` as it is.
+* ECO 2 changes this in its layouts (``ID`` bits 7:0 = 1). A ``CLEAR`` also
   clears ``LAST_STATUS``, by the same rule as the counters. A ``CLEAR`` in the core cycle of a
   block event clears the register and then loads the event, so it holds that block's status
   word. A block event one core cycle earlier is cleared, so the register reads 0, and a block
