@@ -518,3 +518,25 @@ beside this file give the cause and fix of the runs that changed the design.
      - 0
      - 8,304 base, 8,363 grade
      - revision_3_1.rst
+   * - CI in a clean clone with an empty HOME
+     - 626ed19
+     - placement, the grade's stitch
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18 of 18 steps passed
+   * - Release 3.1 from a clean clone, ``make -j2 signoff SIGNOFF_OPTIONS=--release``:
+       SIGNOFF PASS for the base, ECO 2 and the 1 GHz grade in both variants, every own check
+       passed but the two listed misses, final DEFs equal to the recorded layouts'
+     - 6ce5397
+     - GDS and sign-off, both grades and ECO 2
+     - +0.1835 base, +0.1136 grade (func)
+     - 0
+     - +0.0109 base, +0.0099 grade
+     - 1,030 edges over the reserve base, 492 grade, 0 short of tracks
+     - 0
+     - 8,304 base, 8,363 grade
+     - release_3_1.rst

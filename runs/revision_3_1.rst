@@ -181,5 +181,5 @@ ECO 2's equivalence, route compare and the trial of its patch on the grade (chan
 +192.0 ps setup and +47.7 ps hold, ``event_block`` paths +206.9 ps). ECO 2's per-endpoint
 hold equality is the one listed miss among them.
 
-What was not run: the bump alignment study for the new layouts, and a clean-clone release
-run (``--release``).
+The release run of 6ce5397 repeated all of it in a clean clone (``release_3_1.rst``). What
+was not run: the bump alignment study for the new layouts.
